@@ -24,6 +24,7 @@
     "rtl/oitc_bank_mux.sv",
     "rtl/oitc_bank_sched.sv",
     "rtl/oitc_flush_fifo.sv",
+    "rtl/oitc_flush_merge.sv",
     "rtl/oitc_flush_group.sv",
     "rtl/oitc_flush.sv",
     "rtl/oitc_mbist_compare.sv",

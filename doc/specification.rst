@@ -347,6 +347,13 @@ issued. A change of group therefore leaves a gap of two cycles and never a
 collision. With ``flush_ready`` held high, 4096 records take 4110 cycles, and
 the first ``flush_valid`` follows the command by 28 cycles.
 
+The east bank's read data joins the incoming chain in the east bank column,
+and the west bank's read data joins that result in the west channel. One
+256-bit bus therefore crosses each tile. Synthesis keeps the east merge
+(``oitc_flush_merge``) as a module of its own, since a flat merge of all three
+sources in one gate per bit takes both the chain and the east bank's data
+across the tile, 512 wires against the 438 tracks of the reserved M6 bands.
+
 Reads are issued against credits of the output FIFO. The FIFO holds 18
 records and the output register one more, 19 credits in all, which equals the
 round trip of group 7 (``2 * 7 + 5`` cycles) from issue to the return of its

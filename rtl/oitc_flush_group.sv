@@ -31,6 +31,7 @@ module oitc_flush_group #(
   logic         clear_hit;
   logic [1:0]   read_done;
   logic         chain_load;
+  logic [255:0] chain_east;
   logic [255:0] chain_next;
   logic         chain_clk;
 
@@ -78,7 +79,17 @@ module oitc_flush_group #(
 
   // collection chain stage
   assign chain_load = read_done[0] | read_done[1] | chain_valid_in;
-  assign chain_next = ({256{read_done[0]}} & bank_rdata[0]) | ({256{read_done[1]}} & bank_rdata[1]) | ({256{chain_valid_in}} & chain_data_in);
+
+  // east bank joins the chain beside the east bank, so one bus crosses the tile
+  oitc_flush_merge u_east_merge (
+    .read_valid (read_done[1]),
+    .read_data  (bank_rdata[1]),
+    .chain_valid(chain_valid_in),
+    .chain_data (chain_data_in),
+    .merged     (chain_east)
+  );
+
+  assign chain_next = ({256{read_done[0]}} & bank_rdata[0]) | chain_east;
 
   oitc_clock_gate u_chain_gate (
     .clk        (clk),

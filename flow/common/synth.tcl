@@ -14,9 +14,14 @@ foreach flavour {LVT RVT SLVT} {
 foreach lib $libs { read_liberty -overwrite -setattr liberty_cell -lib $lib }
 
 # elaborate
-read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top $::env(DESIGN) {*}$::env(RTL)
+set hierarchy_args [expr {[llength $::env(SYNTH_KEEP_MODULES)] ? "--best-effort-hierarchy" : ""}]
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions {*}$hierarchy_args --top $::env(DESIGN) {*}$::env(RTL)
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
+
+# Modules kept whole: the flush chain's east merge is kept apart so that synthesis cannot fold the east
+# bank's read data and the incoming chain into the west bank's gate, which takes both buses across the tile.
+foreach module $::env(SYNTH_KEEP_MODULES) { setattr -mod -set keep_hierarchy 1 "$module$*" }
 
 # Coarse synthesis, flat. -nordff keeps the registers around each table where the RTL put them: merged
 # into a ROM's read port, the colour loop's register moved behind the transmittance table.

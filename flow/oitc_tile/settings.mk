@@ -8,6 +8,7 @@ export SYNTH_PERIOD_PS = 909
 export SYNTH_VT = LVT RVT
 export SYNTH_CELL_ESTIMATE = 22000
 export SYNTH_SLVT_MAX_PCT = 28
+export SYNTH_KEEP_MODULES =
 # abc_area.script maps for delay with sizing; it met the loops where abc_speed.script left 65 ps
 export SYNTH_ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_area.script
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
@@ -47,6 +48,12 @@ export SCAN_CHAINS = clk:0,1,2,3
 export PLACE_DENSITY = 0.66
 export PLACE_VT = LVT RVT SLVT
 export PLACE_ROUTING_LAYERS = M2-M6
+
+# clock tree: LVT buffers, with the hold margin that flat timing at the top takes from the tile
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_SETUP_MARGIN_PS = 0
+export CTS_HOLD_MARGIN_PS = 10
 
 # views
 export VIEWS_LAYERS = M1 M2 M3 M4 M5 M6

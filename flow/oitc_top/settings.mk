@@ -21,6 +21,7 @@ export SYNTH_PERIOD_PS = 909
 export SYNTH_VT = LVT RVT
 export SYNTH_CELL_ESTIMATE = 18000
 export SYNTH_SLVT_MAX_PCT = 28
+export SYNTH_KEEP_MODULES = oitc_flush_merge
 # the reset synchronizers keep the kit's only flop with an asynchronous reset
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
 
