@@ -285,7 +285,9 @@ block holds it low instead, so that it never takes a transfer while its logic
 is in reset. A system whose interconnect returns the selected slave's
 HREADYOUT as HREADY sees wait states until the slave leaves reset.
 
-The minimum reset lengths are given in the specification.
+At power-up both resets must stay asserted until both clocks run, and then
+for their minimum lengths, which are given in the specification. The fabric
+clock's frequency may change only while ``hresetn`` is asserted.
 
 Tile ports
 ==========

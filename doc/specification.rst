@@ -473,6 +473,14 @@ run. Otherwise a synchronizer can leave reset holding a power-up value, and
 the handshake model shows the slave then taking a response for which no
 request was sent.
 
+The fabric clock may be slower than 400 MHz, and its frequency may change only
+while ``hresetn`` is asserted. The handshake model covers 2 to 12 core edges
+per fabric edge (down to about 92 MHz). The testbench runs register traffic at
+100 and 40 MHz, starts each clock late at power-up with both resets held, stops
+either clock through both resets, and pulses ``rst_n`` around the release of
+``hresetn`` with a 40 MHz fabric clock. A fabric clock faster than the core
+clock is not supported.
+
 .. list-table::
    :header-rows: 1
 

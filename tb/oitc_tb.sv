@@ -27,7 +27,7 @@ module oitc_tb;
 
   // minimum reset lengths of the specification
   localparam int CORE_RESET_CORE_CYCLES = 20;
-  localparam int CORE_RESET_FABRIC_CYCLES = 4;
+  localparam int CORE_RESET_FABRIC_CYCLES = 5;
   localparam int FABRIC_RESET_FABRIC_CYCLES = 4;
   localparam int FABRIC_RESET_CORE_CYCLES = 4;
 
@@ -54,9 +54,11 @@ module oitc_tb;
     logic [31:0] rgba;
   } fragment_t;
 
-  // clocks
+  // clocks, each held low while its enable is off
   real  core_period = 0.909;
   real  fabric_period = 2.5;
+  bit   core_clock_on = 1'b1;
+  bit   fabric_clock_on = 1'b1;
   logic clk = 1'b0;
   logic hclk = 1'b0;
 
@@ -65,7 +67,7 @@ module oitc_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(core_period - high) clk = 1'b1;
+      #(core_period - high) clk = core_clock_on;
       #(high) clk = 1'b0;
     end
   end
@@ -74,7 +76,7 @@ module oitc_tb;
   initial begin
     #($urandom_range(2499, 1) / 1000.0);
     forever begin
-      #(fabric_period / 2.0) hclk = ~hclk;
+      #(fabric_period / 2.0) hclk = ~hclk & fabric_clock_on;
     end
   end
 
@@ -620,6 +622,12 @@ module oitc_tb;
   int  fabric_release_edges = 0;
   bit  monitor_data_phase = 1'b0;
 
+  // the count also restarts at the assertion, because hclk may be stopped through the whole reset
+  always @(negedge hresetn) begin
+    fabric_release_edges = 0;
+    monitor_data_phase = 1'b0;
+  end
+
   always @(posedge hclk) begin
     if (!hresetn) begin
       fabric_release_edges = 0;
@@ -759,6 +767,60 @@ module oitc_tb;
       wait_core_idle("power-up");
       wait_tiles_ready();
     end
+  endtask
+
+  // both resets held for their minimum lengths with both clocks running, then released in a random order
+  task automatic hold_and_release_both();
+    hold_for(CORE_RESET_CORE_CYCLES, CORE_RESET_FABRIC_CYCLES);
+    random_sub_cycle_delay();
+    if ($urandom_range(1, 0) == 1) begin
+      rst_n = 1'b1;
+      #($urandom_range(3000, 1) / 1000.0);
+      hresetn = 1'b1;
+    end else begin
+      hresetn = 1'b1;
+      #($urandom_range(3000, 1) / 1000.0);
+      rst_n = 1'b1;
+    end
+  endtask
+
+  // power-up with one clock starting late, both resets held until it runs and then for their minimum lengths
+  task automatic power_up_late_clock(input bit core_late);
+    string what;
+    what = core_late ? "power-up with the core clock late" : "power-up with the fabric clock late";
+    mbist_en = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_clock_on = !core_late;
+    fabric_clock_on = core_late;
+    if (core_late) begin
+      repeat ($urandom_range(40, 12)) fabric_edge();
+    end else begin
+      wait_core_cycles($urandom_range(100, 30));
+    end
+    random_sub_cycle_delay();
+    core_clock_on = 1'b1;
+    fabric_clock_on = 1'b1;
+    hold_and_release_both();
+    check_after_both_resets(what);
+  endtask
+
+  task automatic check_after_both_resets(input string what);
+    int unsigned value;
+    expect_read(REG_ID, ID_VALUE, AHB_ERROR, {what, ": access in the first cycle after the release"});
+    wait_core_idle(what);
+    wait_tiles_ready();
+    expect_read(REG_ID, ID_VALUE, AHB_OKAY, what);
+    expect_read(REG_THRESHOLD, THRESHOLD_RESET, AHB_OKAY, {what, ": THRESHOLD"});
+    expect_read(REG_BIST_FAIL, 32'h0, AHB_OKAY, {what, ": BIST_FAIL"});
+    wait_core_cycles(100);
+    expect_read(REG_STATUS, 32'h0, AHB_OKAY, {what, ": STATUS"});
+    if (mbist_done || mbist_fail) begin
+      error($sformatf("%s: mbist_done %b mbist_fail %b", what, mbist_done, mbist_fail));
+    end
+    value = $urandom_range(1022, 0);
+    set_threshold(value);
+    expect_read(REG_THRESHOLD, value, AHB_OKAY, {what, ": THRESHOLD written"});
   endtask
 
   task automatic wait_tiles_ready();
@@ -1512,6 +1574,13 @@ module oitc_tb;
       end
       flush_and_check($sformatf("threshold %0d", model_threshold), READY_HIGH);
     end
+
+    // fabric clock 4 and 10 times slower than 400 MHz, then back
+    slow_fabric_registers(10.0);
+    slow_fabric_registers(25.0);
+    change_fabric_clock(2.5);
+    expect_read(REG_ID, ID_VALUE, AHB_OKAY, "back at 400 MHz");
+    expect_read(REG_THRESHOLD, THRESHOLD_RESET, AHB_OKAY, "back at 400 MHz");
   endtask
 
   // measures one register read in core cycles, for the reset sweeps
@@ -1556,7 +1625,7 @@ module oitc_tb;
     int          transfer_cycles;
     ahb_result_t result;
     logic [31:0] data;
-    power_up(1'b0);
+    power_up_late_clock(1'b0);
     measure_transfer(transfer_cycles);
 
     // in mid-traffic, fragments still offered across the reset
@@ -1667,7 +1736,7 @@ module oitc_tb;
     int unsigned threshold;
     logic [31:0] data;
     int          flushes_before;
-    power_up(1'b0);
+    power_up_late_clock(1'b1);
     measure_transfer(transfer_cycles);
 
     // in mid-traffic, where fragments, records and registers carry on
@@ -1862,6 +1931,173 @@ module oitc_tb;
     checks_done++;
     random_traffic(300, 5);
     flush_and_check("after the sweep of both resets", READY_TOGGLE);
+
+    // one clock stopped through both resets
+    /* verilator unroll_disable */
+    for (int entry = 0; entry < 8; entry++) begin
+      stopped_clock_resets(entry[2], entry % 2, entry[1]);
+    end
+    random_traffic(300, 5);
+    flush_and_check("after the resets with a clock stopped", READY_RANDOM);
+
+    slow_fabric_reset_overlap();
+    random_traffic(300, 5);
+    flush_and_check("after rst_n with a slow fabric clock", READY_TOGGLE);
+  endtask
+
+  // both resets asserted while one clock is stopped, after an odd or even number of accesses ending with a
+  // FLUSH or a THRESHOLD write, so that the stopped domain's synchronizers still hold that access's toggles
+  task automatic stopped_clock_resets(input bit stop_core, input int parity, input bit last_flush);
+    string what;
+    what = $sformatf("%s clock stopped through both resets after %0d accesses ending with %s",
+                     stop_core ? "core" : "fabric", parity + 2, last_flush ? "FLUSH" : "a THRESHOLD write");
+    repeat (parity + 1) expect_read(REG_ID, ID_VALUE, AHB_OKAY, what);
+    if (last_flush) begin
+      flush_expected = 1'b1;
+      expect_write(REG_COMMAND, COMMAND_FLUSH, AHB_OKAY, what);
+    end else begin
+      expect_write(REG_THRESHOLD, $urandom_range(1022, 0), AHB_OKAY, what);
+    end
+    wait_core_cycles($urandom_range(40, 0));
+    random_sub_cycle_delay();
+    if (stop_core) begin
+      core_clock_on = 1'b0;
+    end else begin
+      fabric_clock_on = 1'b0;
+    end
+    #($urandom_range(3000, 1) / 1000.0);
+    if ($urandom_range(1, 0) == 1) begin
+      rst_n = 1'b0;
+      #($urandom_range(3000, 1) / 1000.0);
+      hresetn = 1'b0;
+    end else begin
+      hresetn = 1'b0;
+      #($urandom_range(3000, 1) / 1000.0);
+      rst_n = 1'b0;
+    end
+    if (stop_core) begin
+      repeat ($urandom_range(24, 6)) fabric_edge();
+    end else begin
+      wait_core_cycles($urandom_range(80, 20));
+    end
+    random_sub_cycle_delay();
+    core_clock_on = 1'b1;
+    fabric_clock_on = 1'b1;
+    hold_and_release_both();
+    check_after_both_resets(what);
+  endtask
+
+  // the fabric clock is stopped in hresetn and restarted at the new period, and hresetn then lasts its minimum
+  // length in edges of the new clock
+  task automatic change_fabric_clock(input real period);
+    hresetn = 1'b0;
+    fabric_clock_on = 1'b0;
+    #(fabric_period);
+    fabric_period = period;
+    #(period * $urandom_range(1000, 1) / 1000.0);
+    fabric_clock_on = 1'b1;
+    hold_for(FABRIC_RESET_CORE_CYCLES, FABRIC_RESET_FABRIC_CYCLES);
+    #(core_period * 0.1);
+    hresetn = 1'b1;
+  endtask
+
+  // register traffic, commands and rst_n with a slow fabric clock
+  task automatic slow_fabric_registers(input real period);
+    string       what;
+    ahb_result_t result;
+    logic [31:0] data;
+    int          waits;
+    int unsigned value;
+    what = $sformatf("fabric clock at %0.1f ns", period);
+    change_fabric_clock(period);
+    expect_read(REG_ID, ID_VALUE, AHB_OKAY, {what, ": access in the first cycle after hresetn"});
+    expect_read(REG_THRESHOLD, model_threshold, AHB_OKAY, {what, ": THRESHOLD kept through hresetn"});
+    /* verilator unroll_disable */
+    for (int count = 0; count < 4; count++) begin
+      value = $urandom_range(1023, 0);
+      set_threshold(value);
+      expect_read(REG_THRESHOLD, value, AHB_OKAY, what);
+    end
+    ahb_transfer(HTRANS_NONSEQ, 1'b1, 1'b0, REG_ID, HSIZE_WORD, 32'h0, result, data, waits);
+    $display("%s: an ID read answered %s after %0d wait states", what, result_name(result), waits);
+    if (result != AHB_OKAY || data !== ID_VALUE) begin
+      error($sformatf("%s: ID read answered %s with 0x%08h", what, result_name(result), data));
+    end
+
+    // refused and empty transfers
+    expect_write(REG_STATUS, 32'h1F, AHB_ERROR, {what, ": write to STATUS"});
+    expect_read(12'h014, 32'h0, AHB_ERROR, {what, ": unmapped read"});
+    expect_read(12'h00E, 32'h0, AHB_ERROR, {what, ": unaligned read"});
+    ahb_transfer(HTRANS_NONSEQ, 1'b1, 1'b1, REG_THRESHOLD, 3'd1, 32'h0AA, result, data, waits);
+    if (result != AHB_ERROR) begin
+      error($sformatf("%s: THRESHOLD write with hsize 1 answered %s", what, result_name(result)));
+    end
+    ahb_transfer(HTRANS_BUSY, 1'b1, 1'b1, REG_THRESHOLD, HSIZE_WORD, 32'h0AA, result, data, waits);
+    if (result != AHB_OKAY || waits != 0) begin
+      error($sformatf("%s: BUSY transfer answered %s after %0d wait cycles", what, result_name(result), waits));
+    end
+    expect_write(REG_COMMAND, COMMAND_CLEAR | COMMAND_FLUSH, AHB_ERROR, {what, ": both COMMAND bits"});
+    expect_read(REG_THRESHOLD, model_threshold, AHB_OKAY, {what, ": THRESHOLD after refused transfers"});
+
+    // records through FLUSH and CLEAR
+    random_traffic(300, 5);
+    flush_and_check({what, ": FLUSH"}, READY_RANDOM);
+    random_traffic(200, 0);
+    wait_ports_drained();
+    expect_write(REG_COMMAND, COMMAND_CLEAR, AHB_OKAY, {what, ": CLEAR"});
+    model_clear();
+    wait_core_idle({what, ": CLEAR"});
+    random_traffic(100, 0);
+    flush_and_check({what, ": CLEAR"}, READY_HIGH);
+
+    // rst_n alone in mid-traffic
+    random_traffic(300, 10);
+    wait_core_cycles($urandom_range(200, 50));
+    random_sub_cycle_delay();
+    core_reset_pulse();
+    expect_read(REG_ID, ID_VALUE, AHB_ERROR, {what, ": access in the first cycle after rst_n"});
+    wait_core_idle({what, ": rst_n"});
+    expect_read(REG_THRESHOLD, THRESHOLD_RESET, AHB_OKAY, {what, ": THRESHOLD after rst_n"});
+    flush_and_check({what, ": rst_n in mid-traffic"}, READY_HIGH);
+  endtask
+
+  // with a fabric clock 10 times slower, rst_n falls in each third core cycle of the four fabric cycles after the
+  // release of hresetn, while the first access after hresetn, a FLUSH or a THRESHOLD write, is on the bus
+  task automatic slow_fabric_reset_overlap();
+    int steps;
+    change_fabric_clock(25.0);
+    steps = int'(4.0 * fabric_period / core_period);
+    /* verilator unroll_disable */
+    for (int offset = 0; offset <= steps; offset += 3) begin
+      bit          last_flush;
+      ahb_result_t transfer_result;
+      logic [31:0] transfer_data;
+      string       what;
+      last_flush = offset % 2 == 1;
+      what = $sformatf("slow fabric clock, rst_n %0d core cycles after hresetn", offset);
+      flush_expected = last_flush;
+      hresetn = 1'b0;
+      hold_for(FABRIC_RESET_CORE_CYCLES, FABRIC_RESET_FABRIC_CYCLES);
+      #(core_period * 0.1);
+      hresetn = 1'b1;
+      fork
+        sweep_transfer(last_flush ? 0 : 1, 32'h0AB, transfer_result, transfer_data);
+        begin
+          wait_core_cycles(offset);
+          random_sub_cycle_delay();
+          core_reset_pulse();
+        end
+      join
+      if (transfer_result != AHB_OKAY && transfer_result != AHB_ERROR) begin
+        error($sformatf("%s: transfer answered %s", what, result_name(transfer_result)));
+      end
+      expect_read(REG_ID, ID_VALUE, AHB_ERROR, {what, ": access after the release of rst_n"});
+      wait_core_idle(what);
+      expect_read(REG_THRESHOLD, THRESHOLD_RESET, AHB_OKAY, {what, ": THRESHOLD"});
+      wait_core_cycles(100);
+      expect_read(REG_STATUS, 32'h0, AHB_OKAY, {what, ": STATUS"});
+    end
+    checks_done++;
   endtask
 
   // memory BIST
