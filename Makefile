@@ -60,3 +60,16 @@ signoff: top-place
 # continuous integration: each step runs, and the summary line counts them
 ci:
 	bash scripts/ci.sh
+
+# own checks: a pattern shifted through every scan chain of a database or netlist (a top takes its tile's as
+# SCAN_TILE, else the tile's RTL), and no unknown control output after reset in the RTL
+SCAN_DB ?= $(TILE_BUILD)/7_stitch.odb
+SCAN_TILE ?=
+
+.PHONY: scan-shift reset-four-state
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_DB) $(if $(SCAN_TILE),--tile $(SCAN_TILE))
+
+reset-four-state:
+	bash scripts/reset_four_state.sh build/own_checks/reset_four_state
