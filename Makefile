@@ -73,3 +73,39 @@ scan-shift:
 
 reset-four-state:
 	bash scripts/reset_four_state.sh build/own_checks/reset_four_state
+
+# the project's own checks on sign-off's outputs: flat timing, the tile's reserved M6 bands and IR drop per tile instance
+.PHONY: flat-timing flat-netlists check-m6-bands ir-report
+
+SIGNOFF_TOP_OUT ?= build/signoff/oitc_top
+SIGNOFF_TILE_OUT ?= build/signoff/oitc_tile
+FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
+FLAT_TILE_NETLIST ?= $(SIGNOFF_TILE_OUT)/layout/final.v
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_TOP_OUT)/parasitics
+FLAT_TILE_PARASITICS ?= $(SIGNOFF_TILE_OUT)/parasitics
+FLAT_CLOCKS ?= propagated
+FLAT_OUT ?= build/flat/signoff
+
+# every mode at the slow and fast corners, one sta session each, two at a time
+flat-timing:
+	python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --tile-netlist $(FLAT_TILE_NETLIST) \
+	  --top-parasitics $(FLAT_TOP_PARASITICS) --tile-parasitics $(FLAT_TILE_PARASITICS) --clocks $(FLAT_CLOCKS) --out $(FLAT_OUT)
+
+# netlists of the placed levels, for flat timing before routing (no parasitics, ideal clocks)
+flat-netlists:
+	IN_DB=$(TILE_BUILD)/8_place.odb OUT_V=build/flat/placed/oitc_tile.v openroad -no_init -no_splash -exit -threads 2 scripts/write_netlist.tcl
+	IN_DB=$(TOP_BUILD)/8_place.odb OUT_V=build/flat/placed/oitc_top.v openroad -no_init -no_splash -exit -threads 2 scripts/write_netlist.tcl
+
+M6_DATABASE ?= $(SIGNOFF_TILE_OUT)/layout/final.odb
+
+check-m6-bands:
+	python3 scripts/check_m6_bands.py $(M6_DATABASE) --settings flow/oitc_tile/settings.mk
+
+# IR_TOP names the top's ir folder, such as build/oitc_top/ir_before with IR_NAME=before
+IR_TOP ?= $(SIGNOFF_TOP_OUT)/ir
+IR_TILE ?= $(SIGNOFF_TILE_OUT)/ir
+IR_TOP_DATABASE ?= $(SIGNOFF_TOP_OUT)/layout/final.odb
+IR_NAME ?= virus
+
+ir-report:
+	$${PYTHON_EXE:-python3} scripts/ir_report.py $(IR_TOP) $(IR_TILE) --top-odb $(IR_TOP_DATABASE) --name $(IR_NAME) --out build/ir_report

@@ -1,0 +1,202 @@
+Flat timing, reserved M6 bands and IR drop per tile instance
+============================================================
+
+Three of the project's own checks read what sign-off writes for both levels. ``make flat-timing`` times
+``oitc_top`` with its eight tiles read as netlists, ``make check-m6-bands`` holds the routed tile to its
+reserved M6 bands, and ``make ir-report`` adds the top's drop at each tile's supply pins to the tile's own
+drop and draws maps of the top. By default they read ``build/signoff/oitc_top`` and
+``build/signoff/oitc_tile``, which do not exist yet, so every run below is on the placed databases or on
+scratch copies made for the purpose. No figure here is a sign-off figure.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` runs ``scripts/flat_timing.tcl`` in OpenSTA, one session for each mode
+(func, shift, mbist) and corner (SS and FF), two sessions at a time. A session reads the kit's Liberty of
+its corner as the flow's ``kit.mk`` unzips it, the bank's Liberty, the top's and the tile's
+``layout/final.v``, and links ``oitc_top`` with the tiles as hierarchical instances. It then reads the
+top's ``parasitics/CORNER.spef`` and the tile's once for each instance with ``read_spef -path``, sources
+``sdc/oitc_top_MODE.sdc`` with ``clock_tree_built`` set, propagates the clocks and reports setup and hold
+WNS and TNS, the worst paths and the worst paths through the tiles' input and output pins. A session fails
+on negative slack, on a file that is missing or cannot be read, on any leaf instance without a Liberty
+cell, on fewer than eight tile netlist instances, and on any driver without parasitics or with loads
+outside its parasitic network. Without parasitics or with ideal clocks it ends ``INCOMPLETE`` (exit
+status 2), which make counts as a failure.
+
+The kit's clock gates give their falling arc the condition ``(ENA) + (!ENA * SE)``. OpenSTA then
+disables the default arc whenever ``scan_en`` is held at 1, and the gated registers go untimed in shift
+mode. The run-time copy of each SEQ library drops that condition.
+
+Run own-flat-placed used netlists written by ``scripts/write_netlist.tcl``, as ``make flat-netlists`` runs
+it, from copies of ``build/oitc_top/8_place.odb`` and ``build/oitc_tile/8_place.odb`` taken while both flows
+were still running, without parasitics and with ideal clocks::
+
+  make flat-timing FLAT_TOP_NETLIST=build/flat/placed/oitc_top.v FLAT_TILE_NETLIST=build/flat/placed/oitc_tile.v \
+    FLAT_TOP_PARASITICS=none FLAT_TILE_PARASITICS=none FLAT_CLOCKS=ideal FLAT_OUT=build/flat/placed
+
+The design links with 172,592 leaf instances. Each session took about 45 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+     - worst hold into and out of the tiles (ps)
+   * - func
+     - SS
+     - +108.6
+     - +6.4
+     - 0
+     - +30.9, +67.8
+   * - func
+     - FF
+     - +274.1
+     - -3.3
+     - -209.9
+     - +10.5, +1.4
+   * - shift
+     - SS
+     - +3654.4
+     - -4.7
+     - -9.4
+     - +30.9, +67.8
+   * - shift
+     - FF
+     - +3808.3
+     - -9.7
+     - -229.2
+     - +10.5, +1.4
+   * - mbist
+     - SS
+     - +108.6
+     - +6.4
+     - 0
+     - +30.9, +67.8
+   * - mbist
+     - FF
+     - +274.1
+     - -3.3
+     - -209.9
+     - +10.5, +1.4
+
+The hold misses at FF are at the bank address inputs (55 ps of hold with the typical-only derate), which
+the banks' early clock will cover once the top's tree exists. The one at SS in shift mode is the removal
+check of ``hresetn`` at the fabric reset synchronizer. Setup is far better than in the placed runs of
+either level because wires count as zero here. The worst setup path across the boundary runs from a
+group's reset synchronizer through the tile's ``rst_n`` and the gating of ``frag_ready`` to
+``fragN_ready``, which the levels time only against budgets.
+
+The same netlists with propagated clocks, before any clock tree, gave a setup WNS of -7577.8 ps in func at
+SS and took 3 minutes 20 s. To test the readers, the tile's SPEF of the scratch tile below was read for
+all eight instances. Every driver inside the tiles was annotated, and only the tile output buffers, whose
+loads lie in the top, were partly annotated. A top SPEF could not be tried, because the top has no routed
+database yet. Whether the reader joins the top's network of a boundary net to the tile's is therefore
+open until the first real run.
+
+Each bad input failed the run with exit status 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - the top's netlist given as the tile's
+     - ``FAIL load: 8 instances have no Liberty cell: group[0].u_tile (oitc_tile), ...``
+   * - a tile netlist that does not exist
+     - ``flat_timing: FAIL, build/flat/placed/missing.v does not exist``
+   * - a parasitics folder without ``FF.spef``
+     - ``FAIL load: build/flat/nothing/FF.spef does not exist``
+   * - a top SPEF cut after its header
+     - ``FAIL load: .../SS.spef: Error: 1670 ... line 15, syntax error``
+   * - a top SPEF with one net, beside the tile's SPEF
+     - ``FAIL load: 29919 drivers without parasitics and 9130 partly annotated``
+   * - the placed netlists (hold before the tree)
+     - ``FAIL func fast: negative slack`` in four of six sessions
+
+Reserved M6 bands
+-----------------
+
+``scripts/check_m6_bands.py`` reads the bands from ``GRID_RESERVED_M6`` in ``flow/oitc_tile/settings.mk``
+and counts every M6 shape inside them: signal wires and the M6 parts of their vias, pins, and supply
+straps. It fails on any such shape and on a database with no routed signal net, and prints the first ten
+offenders. By default it reads the tile's database as sign-off exports it
+(``build/signoff/oitc_tile/layout/final.odb``), and ``M6_DATABASE`` names another.
+
+The scratch database is a copy of ``build/oitc_tile/8_place.odb`` routed by global routing and two
+iterations of detailed routing on M2 to M6, without a clock tree or fill, which left 792 router
+violations. It passed in 3.5 s::
+
+  PASS m6_bands/routed: 18431 routed signal nets, 69 signal shapes on M6
+  PASS m6_bands/signal: 0 shapes on M6 in the reserved bands
+
+A copy of the tile flow's detailed-routed ``build/oitc_tile/11_route.odb`` (3 router violations, before
+fill) also passed::
+
+  make check-m6-bands M6_DATABASE=<copy of 11_route.odb>
+  PASS m6_bands/routed: 22375 routed signal nets, 3267 signal shapes on M6
+  PASS m6_bands/signal: 0 shapes on M6 in the reserved bands
+
+With one M6 wire and one M5 to M6 via drawn into the bands on a copy of the scratch database, it failed
+with exit status 1::
+
+  FAIL m6_bands/signal: 2 shapes on M6 in the reserved bands
+  offender wire of m6_band_probe at x 19.984 to 30.016, y 17.984 to 18.016 um
+  offender via of m6_band_probe at x 39.977 to 40.023, y 42.984 to 43.016 um
+
+It also failed on the placed database (``0 routed signal nets``), on a database that does not exist, and
+with the top's settings, where ``GRID_RESERVED_M6`` is not a list of numbers.
+
+IR report and maps
+------------------
+
+``scripts/ir_report.py`` reads ``VDD.voltage.csv`` and ``VSS.voltage.csv`` of the top's and the tile's ir
+folders, one row for each instance's supply pin with its voltage. The drop is the distance from 0.7 V for
+VDD and from 0 V for VSS. It takes each level's worst drop, the worst row of each tile instance at the
+top, and their sum for each instance. A static drop is linear in the load current, so every drop is
+multiplied by 1.25 and compared with 3% of 0.7 V (21 mV). The run fails when the top's or the tile's worst
+drop or any instance's sum is over that limit, or when a file, a column, a rail or a tile's row is
+missing. Each level's share (1.8% and 0.6% at the virus power) is shown beside it, and judged only by
+sign-off. The maps of the top colour each square micron of the top's cells by its worst drop, and each
+tile and bank by the drop at its supply pins, on a fixed scale up to the top's share (12.6 mV) so that the
+maps of two runs compare. They go to ``build/ir_report/ir_NAME_RAIL.png``.
+
+Two scratch inputs gave the format. Sign-off's ir check alone, on a scratch configuration that pointed at
+the routed scratch tile, computed the virus power of the tile at 10.24 mW and found 5.20 mV (0.743%) on
+VDD and 5.72 mV (0.817%) on VSS, against the tile's share of 0.6%. The worst cells are the clock gates of
+the record and depth registers (``u_merge.u_record_gate.u_icg``, ``u_sort.u_depth_gate.u_icg``). That
+database has no clock tree and no fill, so this is an early sign rather than a result. For the top, the
+placed database was given made-up loads (1.6 W/mm2 over the cells, 4 mW a bank, 10.24 mW a tile, 155 mW
+in all) and the bump points of ``signoff/oitc_top_bumps.toml`` in an OpenROAD ``analyze_power_grid`` run
+of its own, only to have a top voltage file with tile rows. With those two the report passed, with the
+largest sum on VDD at ``group[1].u_tile`` (6.62 plus 5.20 mV, 14.77 mV at 1.25 times) and 6.23 mV to
+spare.
+
+Each bad input failed with exit status 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - the tile's ir folder given as the top's
+     - ``FAIL, VDD.voltage.csv of the top has no row for group[0].u_tile, ...``
+   * - a top ir folder without ``VSS.voltage.csv``
+     - ``FAIL, .../VSS.voltage.csv does not exist``
+   * - the tile's database given for the outlines
+     - ``FAIL, .../tile_route.odb places no oitc_tile``
+   * - ``group[3].u_tile`` set to 0.685 V in the top's VDD file
+     - ``over the limit: VDD group[3].u_tile: 25.25 mV at 1.25 times the virus power``
+
+Not checked
+-----------
+
+- Every check on sign-off's outputs, which do not exist yet. Only the M6 check has seen a routed tile of the
+  flow, before fill.
+- Flat timing with parasitics at the top, and so the joining of boundary nets across the two SPEF files.
+- Which node of a tile's supply pins the solver reports as the instance's voltage. The report takes the
+  one row that it gives for each instance and rail.
+- The tile's own drop is that of the instance in the tile's bench (``dut.group[0].u_tile``) and is added
+  to every instance.
