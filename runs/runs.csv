@@ -16,3 +16,19 @@ top-place-02,oitc_top,placed,SS ideal clock,-235.1,-1149.4,20.2,,,5594,32705,0.0
 top-place-02-keep,oitc_top,placed,SS ideal clock,24.5,0.0,16.3,,,5598,32769,0.0,"as top-place-02 with the reset synchronizers kept apart in a copy of the RTL and placed by their tiles; func mode"
 tile-place-10,oitc_tile,placed,SS ideal clock,2.0,0.0,,,,2517,17827,0.0,"final RTL of commit 5d56f15; 59.9% utilization with taps; make tile-place"
 top-place-03,oitc_top,placed,SS ideal clock,23.5,0.0,17.2,,,5608,32891,0.0,"committed RTL with the reset synchronizers kept apart (commit 8e67eae); func mode; make top-place top-timing"
+top-cts-01,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"trunk and tuned taps, gates and macro drivers; setup and hold repaired together: 6330 hold buffers, DPL-0036 on 292 cells; record oitc_top_clock_tree.rst"
+top-cts-02,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"tuned on the mean of both corners: 9592 hold buffers, RSZ-0060"
+top-cts-03,oitc_top,clock tree,SS+FF placement RC,-107.4,-169.7,-91.4,,,,43496,0.0,"tuned at SS; setup, hold, setup; banks 61.9 to 71.6 ps ahead at SS, 38.6 to 44.6 at FF; placed tile views with an ideal clock"
+tile-cts-01,oitc_tile,clock tree,SS setup / FF hold; placement parasitics,-14.1,-63.7,5.7,,,2890,21977,0.2,"make tile-cts; tree through the 11 clock gates; 3316 hold buffers at a 10 ps hold margin; record oitc_tile_clock_tree.rst"
+tile-cts-01-margin5,oitc_tile,clock tree,SS setup / FF hold; placement parasitics,-8.7,,3.3,,,2831,,,"trial: as tile-cts-01 with a 5 ps hold margin; 2516 hold buffers"
+tile-grt-00,oitc_tile,global route,,,,,198,,,,,"adjustments 0.5 M2 0.3 M3 0.25 above; GRT-0116, overflow at the west edge by the bank port"
+tile-grt-01,oitc_tile,global route,SS setup / FF hold; global-route parasitics,-18.8,-455.9,4.5,0,,2899,,,"trial: adjustments 0.35 M2 0.2 M3 0.15 above; repair to 0 ps"
+tile-grt-01-adj,oitc_tile,global route,SS setup / FF hold; global-route parasitics,-26.4,-1589.6,7.0,0,,2899,,,"trial: adjustments 0.25 M2 0.1 above; repair to 0 ps"
+tile-grt-02,oitc_tile,global route,SS setup / FF hold; global-route parasitics,5.0,0.0,6.1,0,,2902,22122,1.4,"make tile-grt; adjustments of tile-grt-01; repair to 20 ps setup margin"
+tile-route-01,oitc_tile,detailed route,,,,,,1,,,,"64 iterations allowed; one marker from the 11th iteration on; stopped in the 41st"
+tile-route-02,oitc_tile,final,SS setup / FF hold; extracted,-1.9,-1.9,4.8,,3,2902,22122,1.4,"make tile-gds tile-views; 12 iterations; views delivered from this run; record oitc_tile_routing.rst"
+tile-signoff-01,oitc_tile,sign-off,func and shift; SS TT FF; extracted,-1.9,-1.9,4.8,,3,2876,22122,1.4,"signoff run on tile-route-02: misses slack routing lvs drc and record; IR 0.41%; 6.97 mW; record oitc_tile_signoff.rst"
+tile-eco-01,oitc_tile,eco,SS setup / FF hold; extracted,,,,,,,,,"trial on tile-route-02 keeping unchanged wires: DRT checkConnectivity break on frag_depth[20], then a crash"
+tile-eco-02,oitc_tile,eco,SS setup / FF hold; extracted,2.6,0.0,3.6,,0,2902,22124,1.6,"make tile-gds tile-views; 33 VT swaps, 2 buffers; every signal net routed again; final database and views; record oitc_tile_eco.rst"
+tile-signoff-02,oitc_tile,sign-off,func and shift; SS TT FF; extracted,2.6,0.0,3.6,,0,2876,22124,1.6,"signoff run --record on tile-eco-02: every check passes; fails only on pending rows of passing checks and on record (written); IR 0.41%; 6.98 mW"
+tile-signoff-03,oitc_tile,sign-off,func and shift; SS TT FF; extracted,2.6,0.0,3.6,,0,2876,22124,1.6,"whole signoff run on tile-eco-02 after the passing pending rows were removed: SIGNOFF PASS, 27 passed"

@@ -3,7 +3,8 @@ design = "designs/oitc_tile.json"
 
 [files]
 synth = "build/oitc_tile/1_synth.v"
-odb = "build/oitc_tile/8_place.odb"
+odb = "build/oitc_tile/13_final.odb"
+gds = "build/oitc_tile/oitc_tile.gds"
 
 [[mode]]
 name = "func"

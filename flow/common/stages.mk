@@ -40,7 +40,15 @@ $(eval $(call stamp,scan,flow/common/scan_swap.py flow/common/stage.py,SCAN_%))
 $(eval $(call stamp,gplace,flow/common/global_place.tcl flow/common/open.tcl $(SDC_FILES),PLACE_%))
 $(eval $(call stamp,stitch,flow/common/scan_stitch.py flow/common/stage.py,SCAN_%))
 $(eval $(call stamp,place,flow/common/place.tcl flow/common/open.tcl $(SDC_FILES),PLACE_%))
-$(eval $(call stamp,views,flow/common/views.tcl flow/common/abstract.py flow/common/open.tcl $(SDC_FILES),VIEWS_%))
+# a level may build its clock tree with a script of its own
+CTS_SCRIPT ?= flow/common/cts.tcl
+$(eval $(call stamp,cts,$(CTS_SCRIPT) flow/common/open_corners.tcl $(SDC_FILES),CTS_% PLACE_VT))
+$(eval $(call stamp,grt,flow/common/global_route.tcl flow/common/open_corners.tcl $(SDC_FILES),ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_GLOBAL_ARGS ROUTE_%_MARGIN_PS CTS_%_MARGIN_PS PLACE_VT GRID_RESERVED_M6))
+$(eval $(call stamp,route,flow/common/detail_route.tcl flow/common/open.tcl,ROUTE_FILL_CELLS ROUTE_END_ITERATION))
+$(eval $(call stamp,eco,flow/common/eco.tcl flow/common/open_corners.tcl $(SDC_FILES),ECO_% ROUTE_FILL_CELLS ROUTE_END_ITERATION PLACE_VT))
+$(eval $(call stamp,final,flow/common/final.tcl flow/common/final_report.tcl flow/common/open.tcl flow/common/open_corners.tcl $(SDC_FILES),FINAL_%))
+$(eval $(call stamp,gds,flow/common/gds.py,GDS_%))
+$(eval $(call stamp,views,flow/common/views.tcl flow/common/abstract.py flow/common/pin_order.py flow/common/open.tcl $(SDC_FILES),VIEWS_%))
 $(eval $(call stamp,check,flow/common/check_flow.tcl flow/common/open.tcl $(SDC_FILES),CHECK_%))
 
 # stages
@@ -72,13 +80,46 @@ $(B)/8_place.odb: $(B)/7_stitch.odb $(B)/stamps/place
 	python3 scripts/slvt_share.py --max-pct $(SYNTH_SLVT_MAX_PCT) $@ > $(B)/reports/place_cells.txt \
 	  || { cat $(B)/reports/place_cells.txt; rm $@; exit 1; }
 
-# the placed level's views for the level above: Liberty at each corner, one session a corner, and an abstract
-$(B)/$(DESIGN).lef: $(B)/8_place.odb $(B)/stamps/views $(TYPICAL_LIBS) $(FAST_LIBS)
+$(B)/9_cts.odb: $(B)/8_place.odb $(B)/stamps/cts $(FAST_LIBS)
+	$(call openroad,cts,$(CTS_SCRIPT),$<,$@)
+
+$(B)/10_grt.odb: $(B)/9_cts.odb $(B)/stamps/grt
+	$(call openroad,grt,flow/common/global_route.tcl,$<,$@)
+
+$(B)/11_route.odb: $(B)/10_grt.odb $(B)/stamps/route
+	$(call openroad,route,flow/common/detail_route.tcl,$<,$@)
+
+# last timing repairs on the routed database, on its own extraction
+$(B)/12_eco.odb: $(B)/11_route.odb $(B)/stamps/eco $(FAST_LIBS)
+	$(call openroad,eco,flow/common/eco.tcl,$<,$@)
+
+$(B)/13_final.odb: $(B)/12_eco.odb $(B)/stamps/final
+	$(call openroad,final,flow/common/final.tcl,$<,$@)
+	$(call openroad,final_report,flow/common/final_report.tcl,$@,)
+
+# GDS of the final database, the cells kept as instances of the kit's own layout
+$(B)/$(DESIGN).gds: $(B)/13_final.odb $(B)/stamps/gds
+	klayout -b -r flow/common/gds.py -rd in_def=$(B)/13_final.def -rd out=$@ -rd top=$(DESIGN) \
+	  -rd lyt=$(GDS_TECHNOLOGY) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(GDS_CELLS) $(MACRO_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
+
+# views for the level above: Liberty at each corner, one session a corner, an abstract and the pin order
+define views
 	@mkdir -p $(B)/views
-	$(call openroad,views_slow,flow/common/views.tcl,$<,,VIEW_ROLE=slow)
-	$(call openroad,views_typical,flow/common/views.tcl,$<,,VIEW_ROLE=typical CORNER_LIBS="$(TYPICAL_LIBS)")
-	$(call openroad,views_fast,flow/common/views.tcl,$<,,VIEW_ROLE=fast CORNER_LIBS="$(FAST_LIBS)")
-	python3 flow/common/abstract.py $(B)/views/$(DESIGN)_raw.lef $@ "$(VIEWS_LAYERS)"
+	$(call openroad,views_slow,flow/common/views.tcl,$(1),,VIEW_ROLE=slow VIEW_PREFIX=$(2) $(3:%=VIEW_SPEF=%_slow.spef))
+	$(call openroad,views_typical,flow/common/views.tcl,$(1),,VIEW_ROLE=typical VIEW_PREFIX=$(2) $(3:%=VIEW_SPEF=%_typical.spef) CORNER_LIBS="$(TYPICAL_LIBS)")
+	$(call openroad,views_fast,flow/common/views.tcl,$(1),,VIEW_ROLE=fast VIEW_PREFIX=$(2) $(3:%=VIEW_SPEF=%_fast.spef) CORNER_LIBS="$(FAST_LIBS)")
+	python3 flow/common/abstract.py $(B)/views/$(notdir $(2))_raw.lef $(2).lef "$(VIEWS_LAYERS)"
+	python3 flow/common/pin_order.py $(2).lef $(2)_pins.csv
+endef
+
+# routed views, from the final database and its parasitics
+$(B)/$(DESIGN).lef: $(B)/13_final.odb $(B)/stamps/views $(TYPICAL_LIBS) $(FAST_LIBS)
+	$(call views,$<,$(B)/$(DESIGN),$(B)/13_final)
+
+# placed views, with an ideal clock, for a level above that must not wait for routing
+$(B)/$(DESIGN)_placed.lef: $(B)/8_place.odb $(B)/stamps/views $(TYPICAL_LIBS) $(FAST_LIBS)
+	$(call views,$<,$(B)/$(DESIGN)_placed,)
 
 # checks on a stage's database, named as check-7_stitch
 .PRECIOUS: $(B)/reports/check_%.txt
@@ -87,7 +128,7 @@ $(B)/reports/check_%.txt: $(B)/%.odb $(B)/stamps/check
 	$(call openroad,check_$*,flow/common/check_flow.tcl,$<,)
 	@cp $(B)/logs/check_$*.log $@
 
-.PHONY: synth floorplan pins grid scan gplace stitch place views
+.PHONY: synth floorplan pins grid scan gplace stitch place cts grt route eco final gds views views-placed
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 pins: $(B)/3_pins.odb
@@ -96,5 +137,12 @@ scan: $(B)/5_scan.odb
 gplace: $(B)/6_gplace.odb
 stitch: $(B)/7_stitch.odb
 place: $(B)/8_place.odb
+cts: $(B)/9_cts.odb
+grt: $(B)/10_grt.odb
+route: $(B)/11_route.odb
+eco: $(B)/12_eco.odb
+final: $(B)/13_final.odb
+gds: $(B)/$(DESIGN).gds
 views: $(B)/$(DESIGN).lef
+views-placed: $(B)/$(DESIGN)_placed.lef
 check-%: $(B)/reports/check_%.txt ;

@@ -55,6 +55,28 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_SETUP_MARGIN_PS = 0
 export CTS_HOLD_MARGIN_PS = 10
 
+# routing: no M7 in the tile, and the reserved M6 bands are routing obstructions from the grid stage
+export ROUTE_SIGNAL_LAYERS = M2-M6
+export ROUTE_CLOCK_LAYERS = M4-M6
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.35 M3 0.2 M4 0.15 M5 0.15 M6 0.15
+# Repair at global route aims 20 ps above zero: legalizing the repaired cells and routing them again
+# took 19 ps back on this tile.
+export ROUTE_SETUP_MARGIN_PS = 20
+export ROUTE_HOLD_MARGIN_PS = $(CTS_HOLD_MARGIN_PS)
+# fill of each flavour, since a row takes the implant of the cells beside it
+export ROUTE_FILL_CELLS = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export ROUTE_END_ITERATION = 12
+
+# ECO on the routed database, timed on its own extraction
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_HOLD_MARGIN_PS = 5
+export ECO_REROUTE_ALL = 1
+
+# GDS: the kit's layer map and the cells' own layout
+export GDS_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # views
 export VIEWS_LAYERS = M1 M2 M3 M4 M5 M6
 export VIEWS_OPEN_BANDS = M6 $(GRID_RESERVED_M6)

@@ -1,0 +1,47 @@
+Tile ECO on the routed database
+===============================
+
+``flow/common/eco.tcl`` (``make tile-eco``, between ``11_route.odb`` and ``13_final.odb``) takes the
+last timing misses and the router's markers off the routed tile without running the flow again. It
+extracts the routed database with the platform's rules, reads that SPEF at the slow and the fast
+corner, removes the fill, repairs setup and hold with 5 ps margins, legalizes only the new and resized
+cells (every other cell is locked meanwhile), routes again, fills every row and writes ``12_eco.odb``.
+The nets named in the router's marker report are routed again as well.
+
+Cause and fix
+-------------
+
+The routed tile (tile-route-02) missed setup by 1.9 ps at SS on one endpoint of the colour loop and
+kept three router markers at the west edge. The repair resized 33 cells to a faster flavour, added one
+buffer to split a load and one hold buffer.
+
+The first trial kept every wire and removed only those of the nets on changed cells. The detailed
+router then stopped on a wire that the repair had left broken and crashed::
+
+  Error: checkConnectivity break, net frag_depth[20]
+  Segmentation fault
+
+So the tile's ECO routes every signal net again on the guides that the database keeps
+(``ECO_REROUTE_ALL = 1``). That took 15.7 minutes with four threads and ended with no marker.
+
+============================== ============ ============ ======= ====== ======= ========
+run                            setup SS     hold FF      markers cells  SLVT    wire (um)
+============================== ============ ============ ======= ====== ======= ========
+tile-route-02                  -1.9 ps      +4.8 ps      3       22122  1.4%    139070
+tile-eco-01 (trial, kept wires) crashed in detailed routing
+tile-eco-02                    +2.6 ps      +3.6 ps      0       22124  1.6%    139082
+============================== ============ ============ ======= ====== ======= ========
+
+Slack is the final stage's own report on the extracted parasitics, both corners in one session.
+
+Two things happened to the build folder during this work and are recorded so that the figures can be
+traced. The shared global route script was edited twice by additions that change nothing for the tile
+(an empty argument list and a default repair list equal to the old command), and each edit made make
+write ``10_grt.odb`` again, with the same size. An interrupted views target also left one detailed
+route running, which wrote ``11_route.odb`` again at 04:10 with the same size and the same three
+markers. The later databases were not rebuilt on these copies: their files were touched so that make
+takes them as current. A clean ``make tile-views`` from this checkout will route the tile again and
+should reproduce these figures, but that was not run.
+
+Not checked: the new hold buffer against flat timing at the top, and whether rerouting every net is
+needed when only a few cells change (the kept-wire mode crashed once, on one net).
