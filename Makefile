@@ -3,7 +3,7 @@ TILE = $(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=oitc_tile
 TILE_BUILD = build/oitc_tile
 TILE_STAGES = synth floorplan pins grid scan gplace stitch place cts grt route eco final gds views views-placed
 
-.PHONY: all ci ci-flow model model-test bench function signoff
+.PHONY: all ci ci-flow ci-top-synth model model-test bench function signoff
 .PHONY: $(TILE_STAGES:%=tile-%) tile-check tile-floorplan-check tile-slvt tile-early
 
 all: tile-place
@@ -60,6 +60,13 @@ signoff: top-place
 # continuous integration: each step runs, and the summary line counts them
 ci:
 	bash scripts/ci.sh
+
+# CI's synthesis of the top reads the placed tile's views in a folder of its own, so that CI never routes the tile
+CI_TOP_BUILD = build/ci/oitc_top
+
+ci-top-synth: tile-views-placed
+	$(TOP) synth B=$(CI_TOP_BUILD) TILE_LEF=$(TILE_BUILD)/oitc_tile_placed.lef \
+	  TILE_LIB_SLOW=$(TILE_BUILD)/oitc_tile_placed_slow.lib TILE_LIB_FAST=$(TILE_BUILD)/oitc_tile_placed_fast.lib
 
 # own checks: a pattern shifted through every scan chain of a database or netlist (a top takes its tile's as
 # SCAN_TILE, else the tile's RTL), and no unknown control output after reset in the RTL

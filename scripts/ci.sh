@@ -33,8 +33,8 @@ step reset_four_state make --no-print-directory reset-four-state
 step tile_flow make --no-print-directory ci-flow
 step scan_shift_tile make --no-print-directory scan-shift
 step early_tile signoff run signoff/oitc_tile.toml --early build/oitc_tile/7_stitch.odb --out build/ci/early_tile
-step top_synth make --no-print-directory top-synth
-step early_top signoff run signoff/oitc_top.toml --early build/oitc_top/1_synth.v --out build/ci/early_top
+step top_synth make --no-print-directory ci-top-synth
+step early_top signoff run signoff/oitc_top.toml --early build/ci/oitc_top/1_synth.v --out build/ci/early_top
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"
