@@ -32,3 +32,5 @@ tile-eco-01,oitc_tile,eco,SS setup / FF hold; extracted,,,,,,,,,"trial on tile-r
 tile-eco-02,oitc_tile,eco,SS setup / FF hold; extracted,2.6,0.0,3.6,,0,2902,22124,1.6,"make tile-gds tile-views; 33 VT swaps, 2 buffers; every signal net routed again; final database and views; record oitc_tile_eco.rst"
 tile-signoff-02,oitc_tile,sign-off,func and shift; SS TT FF; extracted,2.6,0.0,3.6,,0,2876,22124,1.6,"signoff run --record on tile-eco-02: every check passes; fails only on pending rows of passing checks and on record (written); IR 0.41%; 6.98 mW"
 tile-signoff-03,oitc_tile,sign-off,func and shift; SS TT FF; extracted,2.6,0.0,3.6,,0,2876,22124,1.6,"whole signoff run on tile-eco-02 after the passing pending rows were removed: SIGNOFF PASS, 27 passed"
+top-grt-01,oitc_top,global route,SS+FF global-route RC,-142.5,-2221.3,-82.5,554,,,,0.0,"top-cts-03 with -allow_congestion, M4 0.05 and M6 0.0; no timing repair at global route; record oitc_top_routing.rst"
+top-route-01,oitc_top,detailed route (stopped),,,,,,17020,,,0.0,"first pass of the detailed router, 34 min; stopped in the second pass for the report deadline; no database written"

@@ -114,11 +114,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # synchronizers, so their paths to registers are bounded by one core period
 # with no hold check. With test_mode high the synchronizers are bypassed and
 # the tester drives the resets on the shift clocks.
+# Outside shift mode their bound ignores clock latency, so their input delays count from the
+# clock's edge and not from a register's arrival, which would add the tree's latency to the path.
 set budget [expr {$shift ? 3000 : 0}]
-set_input_delay {*}$core -max $budget [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$fabric -max $budget [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+set reset_core [expr {$shift ? $core : [list -clock core_clk]}]
+set reset_fabric [expr {$shift ? $fabric : [list -clock fabric_clk]}]
+set_input_delay {*}$reset_core -max $budget [get_ports rst_n]
+set_input_delay {*}$reset_core -min 0 [get_ports rst_n]
+set_input_delay {*}$reset_fabric -max $budget [get_ports hresetn]
+set_input_delay {*}$reset_fabric -min 0 [get_ports hresetn]
 if {!$shift} {
   set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n hresetn}] -to [all_registers]
   set_false_path -hold -from [get_ports {rst_n hresetn}]
@@ -139,8 +143,8 @@ if {"test_mode" ni $oitc_held} {
 # outputs, which carry no transfer while a control changes.
 foreach port {scan_en test_mode mbist_en} {
   if {$port ni $oitc_held} {
-    set_input_delay {*}$core -max 0 [get_ports $port]
-    set_input_delay {*}$core -min 0 [get_ports $port]
+    set_input_delay -clock core_clk -max 0 [get_ports $port]
+    set_input_delay -clock core_clk -min 0 [get_ports $port]
     set_max_delay -ignore_clock_latency $core_period -from [get_ports $port] -to [all_registers]
     set_false_path -hold -from [get_ports $port]
     set_false_path -from [get_ports $port] -to [all_outputs]

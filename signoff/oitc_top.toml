@@ -11,7 +11,16 @@ tile_fast = "build/oitc_tile/oitc_tile_fast.lib"
 
 [files]
 synth = "build/oitc_top/1_synth.v"
-odb = "build/oitc_top/8_place.odb"
+odb = "build/oitc_top/13_final.odb"
+gds = "build/oitc_top/oitc_top.gds"
+
+# power from the power-virus run of the testbench, between the figures it prints; the bump sources
+# come from the generated file
+[power]
+mode = "func"
+workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 [[mode]]
 name = "func"

@@ -62,3 +62,46 @@ export SCAN_CHAINS = clk:32,33,34,35 hclk:36
 export PLACE_VT = LVT RVT
 export PLACE_DENSITY = 0.60
 export PLACE_ROUTING_LAYERS = M2-M7
+
+# clock tree: the top's trunk, then leaf trees, then the macro clock drivers; repair at both corners
+export CTS_SCRIPT = flow/oitc_top/cts.tcl
+export TILE_LIB_FAST ?= $(TILE_VIEWS)/oitc_tile_fast.lib
+export MACRO_LIBS_FAST = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(TILE_LIB_FAST)
+export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_TRUNK_Y_UM = 3.0
+export CTS_TRUNK_SEGMENT_UM = 150
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CTS_DELAY_STEP_PS = 18
+export CTS_TOLERANCE_PS = 8
+# the banks lead the tile registers by 60 to 80 ps, for hold at the macro inputs
+export CTS_BANK_AHEAD_PS = 70
+export CTS_SETUP_MARGIN_PS = 0
+export CTS_HOLD_MARGIN_PS = 0
+
+# routing: M7 for the top's buses and the tiles' reserved M6 bands; M8 and M9 carry only supply
+export ROUTE_SIGNAL_LAYERS = M2-M7
+export ROUTE_CLOCK_LAYERS = M4-M7
+# The horizontal layers carry the top's buses along the die and over the tiles only the M6 bands are
+# free, so M4 and M6 keep nearly all their tracks. A first global route with 0.25 and 0.2 there
+# overflowed on 651 M4 and 848 M6 edges, most where the chain bus enters a tile's bands.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.05 M5 0.15 M6 0.0 M7 0.1
+export ROUTE_GLOBAL_ARGS = -congestion_iterations 3 -allow_congestion
+# Repair at global route is left out: hold repair on 1,585 endpoints had not finished its first pass
+# after ten minutes.
+export ROUTE_REPAIRS =
+# fill of each flavour in use, since the rows of each flavour take only its own fill
+export ROUTE_FILL_CELLS = $(foreach vt,L R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# The detailed router's first pass takes about 35 minutes and 18 GB here.
+export ROUTE_END_ITERATION = 40
+
+# GDS: the kit's cells and the tile's own layout; the kit ships no layout of the banks, which stay empty
+export GDS_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export MACRO_GDS = $(TILE_VIEWS)/oitc_tile.gds
+export GDS_ALLOW_EMPTY = $(BANK_CELL)

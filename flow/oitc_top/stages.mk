@@ -14,3 +14,13 @@ $(B)/reports/timing_%.txt: $(B)/8_place.odb sdc/oitc_top_%.sdc sdc/oitc_top.sdc 
 .PHONY: bumps timing
 bumps: signoff/oitc_top_bumps.toml
 timing: $(TIMING_MODES:%=$(B)/reports/timing_%.txt)
+
+# the top's own clock tree reads the tile's view for its latency
+$(B)/9_cts.odb: $(MACRO_LIBS_FAST) $(TILE_LIB_SLOW)
+
+# The reserved M6 bands are the top's own tracks, so global routing here does not look for the
+# tile's obstructions of them.
+$(B)/10_grt.odb: private GRID_RESERVED_M6 =
+
+# the top's GDS takes the tile's
+$(B)/$(DESIGN).gds: $(MACRO_GDS)

@@ -1,12 +1,13 @@
 TOP = $(MAKE) --no-print-directory -f flow/common/stages.mk -f flow/oitc_top/stages.mk LEVEL=oitc_top
 TOP_BUILD = build/oitc_top
-TOP_STAGES = synth floorplan pins grid scan gplace stitch place
+TOP_STAGES = synth floorplan pins grid scan gplace stitch place cts grt route final gds
 
 .PHONY: $(TOP_STAGES:%=top-%) top-check top-floorplan-check top-timing top-bumps top-early top-early-synth
 
-# top flow, one target a stage, on the views of the placed tile
+# top flow, one target a stage, on the tile's views; the GDS also takes the tile's
 $(TOP_STAGES:%=top-%): tile-views
 	$(TOP) $(@:top-%=%)
+top-gds: tile-gds
 
 # top checks on the placed database
 top-check: top-place

@@ -1,0 +1,89 @@
+Top clock tree at the slow and fast corners
+===========================================
+
+The top's tree is built by ``flow/oitc_top/cts.tcl`` on the placed database of the RTL with the kept
+east merge (``make -f flow/common/stages.mk -f flow/oitc_top/stages.mk LEVEL=oitc_top cts``). The
+tile is read as its placed views with an ideal clock, so the tile latency taken from them is zero
+and every figure that involves the tile's registers is an estimate until the routed views are read.
+
+Structure
+---------
+
+The core clock enters at the centre of the south edge. A trunk of ``BUFx16f`` buffers runs along the
+rows under the macros as a binary tree over the eight groups (root at the groups' centre, one branch
+per half, one per pair, one per group), with a repeater on every branch longer than 150 um, so that
+each group tap stands under its tile's clock pin behind the same wire and the same five buffers. The
+control region has a branch of its own from the root. Beside each tap a feed buffer drives the
+region's clock gates and the bank clock drivers. The tree builder then builds the leaf trees under the
+taps and the 27 clock gates only (``-clk_nets``), and the fabric clock's own tree.
+
+The tiles' and banks' clock pins are kept off the tree builder's macro tree. Each tile pin has a
+driver on the trunk beside the tap, each bank pin a driver at the north end of its bank column,
+reached from the feed through one buffer above the tile. The script then tunes in rounds with
+``BUFx2`` delay buffers: every tap to the latest gated mean, each clock gate to its tap's mean, each
+tile pin to its group's mean less the tile latency, and each bank 70 ps ahead of its tile's
+registers.
+
+Runs
+----
+
+The first tree hung the clock gates on the taps. The 6,939 registers behind the gates (the FIFO's 18
+entries, the output register and the eight chain stages) then came about 250 ps after the ungated
+ones, and the mean arrival, which the port budgets count from, sat among the gated registers::
+
+  flush_ready (in)  ...  flush_pixel[0]$_SDFFE_PN1P_/D   -272.7   slack (VIOLATED)
+  clock network delay 685.3 at the launch reference, 418.2 at the capture register
+
+The same run showed the reset and static control inputs failing by up to 771 ps: their bound is a
+``set_max_delay -ignore_clock_latency``, but their input delay counted from the mean register, which
+adds the whole latency to the path. Those inputs now count from the clock's edge outside shift
+mode (``sdc/oitc_top.sdc``).
+
+Moving a late gate or macro driver up the trunk hung hundreds of micrometres of wire on a trunk net
+and slowed every group (the FIFO gates went from 570 to 1,530 ps in ten rounds), so late elements now
+only lose delay buffers. A long shared feed net moved tile pins by up to 90 ps whenever a gate was
+retuned, which the tap-side tile drivers and the north bank buffers cured.
+
+=============================================== ============ ============ ============ ============
+tree and repair                                 setup WNS    setup TNS    hold WNS     hold buffers
+=============================================== ============ ============ ============ ============
+gates on the taps, no repair                    -272.7 ps                 -264.7 ps
+tuned, repaired together (top-cts-01)           DPL-0036 on 292 cells in the control region  6,330
+tuned, together, HB delay cells, no margin      -516.7 ps                 0.0 ps       5,513
+tuned at the mean of both corners               RSZ-0060, buffer limit reached               9,592
+tuned at the slow corner, setup, hold, setup    -107.4 ps    -169.7 ps    -91.4 ps     3,431
+=============================================== ============ ============ ============ ============
+
+The last row is top-cts-03, whose database the routing stages read. Figures are at placement
+parasitics with both corners loaded, slow for setup and the worse of the two for hold.
+
+Built tree (top-cts-03)
+-----------------------
+
+Every region's registers, gated and ungated, arrive between 694 and 766 ps at the slow corner; the
+mean is 737.5 ps slow and 494.1 ps fast. The trunk costs about 340 ps, and 564 delay buffers balance
+the regions. The banks lead their tile's registers by 61.9 to 71.6 ps at the slow corner, within the
+60 to 80 ps of the plan, and by 38.6 to 44.6 ps at the fast corner, where the delay buffers shrink and
+the wire does not. The tree is tuned at the slow corner because balancing on the mean of both
+corners needed nearly three times the hold buffers. The placed design has 43,496 cells, none SLVT.
+
+Before the repair the stage gives every tied pin a tie cell of its own. Synthesis leaves one tie cell
+a constant, and the reset synchronizers' tied pins across the die then shared one net with a slew
+of 3.6 ns (33 tie-high and 520 tie-low cells were added). The slack figures above did not change.
+
+What remains
+------------
+
+- The tile drivers' output slew is 484 to 491 ps against the limit of 320 ps. The placed view gives
+  the tile's clock pin 279.6 fF, the clock pins of all its registers, and a routed view gives only
+  its tree's first buffer.
+
+- ``u_flush.u_output_gate.u_icg/ENA`` misses its gating check: ``flush_ready`` has the 455 ps port
+  budget and then feeds the clock gate of the output register, whose clock leaves the gate about
+  235 ps before the registers it clocks. Neither a later gate (the flush outputs would miss their
+  budget and the port skew) nor an earlier one closes it. The enable needs a register in the RTL.
+- Synthesis merged the per-group BIST comparison register ``expect_late`` into one in group 3 that
+  drives the write data of all sixteen banks, up to 840 ps of wire and buffers to group 5.
+- The residual hold misses (-91.4 ps) are scan shift paths between regions at the fast corner, where
+  the delay buffers no longer match the trunk wire.
+- Not checked here: routed timing, the routed tile's latency, and the clock slew at sign-off.
