@@ -60,7 +60,6 @@ module oitc_flush #(
   logic                   output_free;
   logic                   output_load;
   logic [255:0]           output_next;
-  logic                   output_clk;
   logic [11:0]            pixel_step;
   logic                   fifo_empty;
   logic [255:0]           fifo_head;
@@ -161,15 +160,12 @@ module oitc_flush #(
   assign output_next = fifo_empty ? chain_data : fifo_head;
   assign pixel_step  = flush_pixel + 12'd1;
 
-  oitc_clock_gate u_output_gate (
-    .clk        (clk),
-    .enable     (output_load),
-    .test_enable(scan_en),
-    .gated_clk  (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    flush_data <= output_next;
+  // A data enable and not a clock gate: output_load comes from flush_ready late in the cycle, which
+  // leaves no time for a gate's enable setup ahead of the early gate clock.
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      flush_data <= output_next;
+    end
   end
 
   always_ff @(posedge clk) begin

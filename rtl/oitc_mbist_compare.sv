@@ -18,6 +18,11 @@ module oitc_mbist_compare (
       all_ones <= &rdata;
       any_one  <= |rdata;
     end
+  end
+
+  // kept in its own bank column, since it equals a data stage of the next group
+  (* keep *)
+  always_ff @(posedge clk) begin
     expect_late <= expect_one;
   end
 

@@ -34,6 +34,9 @@ module oitc_mbist_group #(
     end
   end
 
+  // Kept apart because each group's expected bit equals the next group's data stage, and a merged
+  // flop would drive the banks of two groups from one place.
+  (* keep *)
   always_ff @(posedge clk) begin
     op_we_out   <= op_we_in;
     op_data_out <= op_data_in;
