@@ -53,9 +53,20 @@ function:
 	signoff run signoff/oitc_tile.toml --only lock,design,bench --out build/signoff_function_tile
 
 # every check at every level, on what the flow has built so far
-signoff: top-place
-	signoff run signoff/oitc_tile.toml --out build/signoff/oitc_tile
-	signoff run signoff/oitc_top.toml --out build/signoff/oitc_top
+# Every step runs even after a failure, and the target fails if any step did.
+signoff: tile-views tile-gds top-gds
+	@failed=""; \
+	signoff run signoff/oitc_tile.toml --out build/signoff/oitc_tile -j 4 || failed="$$failed signoff_tile"; \
+	signoff run signoff/oitc_top.toml --out build/signoff/oitc_top -j 4 || failed="$$failed signoff_top"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(TILE_BUILD)/13_final.odb || failed="$$failed scan_shift_tile"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(TOP_BUILD)/13_final.odb SCAN_TILE=$(TILE_BUILD)/13_final.odb \
+	  || failed="$$failed scan_shift_top"; \
+	$(MAKE) --no-print-directory reset-four-state || failed="$$failed reset_four_state"; \
+	$(MAKE) --no-print-directory check-m6-bands || failed="$$failed m6_bands"; \
+	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat_timing"; \
+	$(MAKE) --no-print-directory ir-report || failed="$$failed ir_report"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
 
 # continuous integration: each step runs, and the summary line counts them
 ci:

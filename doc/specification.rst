@@ -415,6 +415,27 @@ asynchronous assertion therefore never reaches a live register of the other
 domain. The toggles pass one more flop than that clear, so the clear always
 arrives first.
 
+Clock trees
+-----------
+
+The tile's tree reaches its flops directly and through the eleven clock gates
+of the wide registers. Its latency at SS is about 255 ps, which the tile's
+Liberty views carry into the top.
+
+The top's core clock enters at the centre of the south edge and drives a
+balanced trunk of ``BUFx16f`` buffers along the rows under the macros, a
+binary tree over the eight groups with one tap under each tile's clock pin and
+a branch of its own for the control region. Below the taps the tree builder
+makes the leaf trees and the trees behind the clock gates. The tiles' and the
+banks' clock pins are kept off the tree builder's macro tree and have drivers
+of their own: each tile pin beside its tap, each bank pin at the north end of
+its bank column. Delay buffers then balance the regions at the slow corner and
+set each bank about 70 ps ahead of its tile's registers, which gives the bank
+inputs their hold margin at the fast corner out of the request budget (design
+review R8). The delay buffers shrink at the fast corner and the wire does not,
+so the lead there is only about 40 ps, which is where the hold margin is
+needed. That is open.
+
 Resets alone and together
 -------------------------
 
