@@ -46,6 +46,11 @@ global route, repair_design     -142.5 ps      -82.5 ps        554
 detailed route, first pass                                     17,020 markers
 =============================== ============== =============== ============
 
+A second attempt (top-route-02) read the same global route with the router's passes bounded to
+two, to get a routed database however dirty. The first pass again ended with 17,020 markers, and the
+second stood at 14,028 markers a fifth of the way through after 8 minutes. It would have ended too
+late for a sign-off run in the same session, so it was stopped and no database was kept.
+
 Not checked
 -----------
 

@@ -35,3 +35,4 @@ tile-signoff-03,oitc_tile,sign-off,func and shift; SS TT FF; extracted,2.6,0.0,3
 top-grt-01,oitc_top,global route,SS+FF global-route RC,-142.5,-2221.3,-82.5,554,,,,0.0,"top-cts-03 with -allow_congestion, M4 0.05 and M6 0.0; no timing repair at global route; record oitc_top_routing.rst"
 top-route-01,oitc_top,detailed route (stopped),,,,,,17020,,,0.0,"first pass of the detailed router, 34 min; stopped in the second pass for the report deadline; no database written"
 tile-signoff-04,oitc_tile,sign-off,func and shift; SS TT FF; extracted,2.6,0.0,3.6,,0,2876,22124,1.6,"whole run on the databases of tile-eco-02 with the RTL of commit 8d51460 (top modules changed only); SIGNOFF PASS oitc_tile"
+top-route-02,oitc_top,detailed route (stopped),,,,,,17020,,,0.0,"top-grt-01 with the router bounded to two passes; 17020 markers after the first, 14028 at a fifth of the second after 8 min; stopped, no database kept"
