@@ -605,9 +605,11 @@ that bank's owner mux and comparator, the tile, a second bank column and a bank
 (R0, pins west). The channels between groups are at most 12 um wide and hold
 the flush chain stage, the per-group pipeline registers of the control signals,
 the clock trunk and repeaters. Fragment ports sit above their tiles on the
-north edge, the flush port on the south edge under the control region and
-group 0, the AHB port on the west edge and the clock at the centre of the south
-edge.
+north edge, the flush port on the south edge under the control region, the
+AHB port on the west edge and the clock at the centre of the south edge. The
+flush data pins are kept under the control region because, spread under
+group 0 as well, they drew the output register east, and its inputs then
+crowded tile 0's bands beside the group's chain bus.
 
 Top signals use M7 vertically and the tiles' reserved M6 bands horizontally,
 where the flush chain and the control buses cross the tiles. Over the banks the
@@ -643,11 +645,13 @@ Sizes
      - channel, two banks of 33.25 um, two bank columns and the tile, rounded
        so that every macro x lies on the 48 nm grid
    * - control region
-     - 42 um
+     - 62 um
      - 2,482 um2 of control units with scan flops (the output FIFO alone has
-       4,608 flops) at about 60% of 94 um of rows
+       4,608 flops), which with the clock tree and repair fill about 40% of
+       94 um of rows; at 42 um, global placement put some 2,000 of its cells
+       in the strips beside group 0
    * - die
-     - 1137.780 x 96.120 um
+     - 1157.760 x 96.120 um
      - margins of 1.08 um, the control region and eight group pitches less
        one channel; height 348 rows of 0.27 um plus the margins
    * - macro row
@@ -713,8 +717,10 @@ No chain mixes clocks or ends on a synchronizer's first stage. Clock gates take
 ``scan_en`` as their test enable. Each tile has four chains, and the top adds
 four core chains and one fabric chain. The chain of scan port bit ``4t+c`` is
 chain ``c`` of tile ``t``, bits 32 to 35 are the top's core chains and bit 36 is
-the fabric chain. The kit's scan flop has only an inverted output, so a chain
-may invert. A scan shift simulation flushes a pattern through every chain.
+the fabric chain. In the top's chains the flops of each clock gate follow each
+other, so that a shift path rarely joins two branches of the tree. The kit's
+scan flop has only an inverted output, so a chain may invert. A scan shift
+simulation flushes a pattern through every chain.
 
 Cell estimates
 ==============

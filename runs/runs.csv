@@ -36,3 +36,9 @@ top-grt-01,oitc_top,global route,SS+FF global-route RC,-142.5,-2221.3,-82.5,554,
 top-route-01,oitc_top,detailed route (stopped),,,,,,17020,,,0.0,"first pass of the detailed router, 34 min; stopped in the second pass for the report deadline; no database written"
 tile-signoff-04,oitc_tile,sign-off,func and shift; SS TT FF; extracted,2.6,0.0,3.6,,0,2876,22124,1.6,"whole run on the databases of tile-eco-02 with the RTL of commit 8d51460 (top modules changed only); SIGNOFF PASS oitc_tile"
 top-route-02,oitc_top,detailed route (stopped),,,,,,17020,,,0.0,"top-grt-01 with the router bounded to two passes; 17020 markers after the first, 14028 at a fifth of the second after 8 min; stopped, no database kept"
+top-place-04,oitc_top,placed,SS ideal clock,,,,,,,,0.0,"RTL of commit 8d51460 on the routed tile's views; flush port under the control region; the top's chains ordered by clock gate; 42 um control region"
+top-cts-04,oitc_top,clock tree,SS+FF placement RC,-92.7,-19179.0,-4.8,,,,,0.0,"top-place-04; tile latency 218.0 ps at SS and 130.8 ps at FF from the routed views; 312 hold endpoints, 449 hold buffers; flush_ready to the flush output register"
+top-grt-02,oitc_top,global route,SS+FF global-route RC,-122.8,-27760.0,-71.9,7304,,,,0.0,"top-cts-04; the routed tile's abstract leaves a tile only its M6 bands; about 2,000 control cells in the strips beside group 0; not routed further"
+top-place-05,oitc_top,placed,SS ideal clock,0.3,0.0,,,,,30148,0.0,"as top-place-04 with a 62 um control region; die 1157.76 x 96.12 um"
+top-cts-05,oitc_top,clock tree,SS+FF placement RC,-16.2,-1518.3,-1.9,,,,,0.0,"top-place-05; 125 delay buffers; 1370 hold endpoints, 347 hold buffers; mean arrival 570.4 ps SS, 382.2 ps FF; banks 50.9 to 76.4 ps ahead at SS, 30.9 to 44.2 at FF"
+top-grt-03,oitc_top,global route,SS+FF global-route RC,-70.0,-16680.0,-52.3,448,,,,0.0,"top-cts-05; repair_design only; overflow spread over the tiles' chain buses"

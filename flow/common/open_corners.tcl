@@ -1,4 +1,5 @@
-set_thread_count 4
+# the thread count is pinned per level (FLOW_THREADS in its settings), since results repeat only at one count
+set_thread_count $::env(FLOW_THREADS)
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 

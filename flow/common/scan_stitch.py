@@ -65,6 +65,27 @@ def ordered(flops):
     return snake(west, True) + snake(east, False)
 
 
+def clock_gate(flop):
+    """The clock gate whose output clocks the flop before the tree is built, or None."""
+    source = driver(flop.findITerm("CLK").getNet())
+    if source is not None and source.getInst().getMaster().getName().startswith("ICG"):
+        return source.getInst().getName()
+    return None
+
+
+def ordered_by_gate(flops):
+    """The flops of each clock gate together, gates west to east, each snaked as above.
+
+    A shift path between two flops of one gate's branch sees that branch's skew only; a chain
+    by location alone steps between branches at nearly every flop, and branches balanced at
+    the slow corner part by up to 150 ps at the fast one (top-cts-03)."""
+    gates = {}
+    for flop in flops:
+        gates.setdefault(clock_gate(flop), []).append(flop)
+    by_x = sorted(gates.values(), key=lambda group: sum(centre(flop)[0] for flop in group) / len(group))
+    return [flop for group in by_x for flop in ordered(group)]
+
+
 def new_buffer(name, location):
     inst = odb.dbInst_create(block, buffer, name)
     inst.setLocation(*location)
@@ -83,6 +104,12 @@ for inst in block.getInsts():
     if inst.getMaster().isSequential() and inst.findITerm("SI") is not None:
         flops.setdefault(clock_root(inst), []).append(inst)
 
+# SCAN_ORDER: 'location' (the default) or 'clock_gate'
+scan_order = os.environ.get("SCAN_ORDER", "location")
+if scan_order not in ("location", "clock_gate"):
+    raise SystemExit(f"scan: SCAN_ORDER {scan_order} is neither location nor clock_gate")
+order = ordered_by_gate if scan_order == "clock_gate" else ordered
+
 chains = {}
 for entry in setting("SCAN_CHAINS"):
     clock, numbers = entry.split(":")
@@ -94,7 +121,7 @@ for entry in setting("SCAN_CHAINS"):
     group.sort(key=lambda flop: centre(flop)[0])
     size = -(-len(group) // len(numbers))
     for index, number in enumerate(numbers):
-        chains[number] = ordered(group[index * size:(index + 1) * size])
+        chains[number] = order(group[index * size:(index + 1) * size])
 if flops:
     raise SystemExit(f"scan: flops on clocks that no chain takes: {', '.join(str(clock) for clock in flops)}")
 

@@ -9,7 +9,9 @@ RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 endif
 export RTL
 
-OPENROAD = openroad -no_init -no_splash -exit -threads 4
+FLOW_THREADS ?= 4
+export FLOW_THREADS
+OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 YOSYS = TMPDIR=/tmp TERM=xterm yosys -q
 SDC_FILES = $(FLOW_SDC) $(FLOW_SDC_SOURCES)
 

@@ -58,8 +58,10 @@ for group in range(8):
 
 # south and west edges
 # The output FIFO, the register file and the BIST control fill the control
-# region, so the flush controls, the BIST pins and the top's own scan chains
-# sit under it, and the flush data under group 0 next to it. Each tile's four
+# region, so the whole flush port, the BIST pins and the top's own scan chains
+# sit under it. With the flush data under group 0 as well (top-grt-01), the
+# output register spread along the south strip as far as group 1, and its
+# inputs crossed tile 0 beside the group's chain bus. Each tile's four
 # chains come out under that tile, by its scan pins. The core clock and the
 # controls that fan out to every group (reset, scan enable, test mode) enter
 # at the centre, where the balanced trunk starts. The AHB port with its clock
@@ -67,7 +69,6 @@ for group in range(8):
 corner = float(os.environ["PINS_CORNER_UM"])
 height = die.yMax() / scale
 control_east = bank_of(tile_of_group(0), "bank0").getBBox().xMin() / scale
-flush_east = bank_of(tile_of_group(0), "bank1").getBBox().xMax() / scale
 centre = (die.xMin() + die.xMax()) / 2 / scale
 
 
@@ -75,9 +76,8 @@ def constrain(edge, low, high, ports):
     design.evalTclString(f"set_io_pin_constraint -region {edge}:{low:.3f}-{high:.3f} -pin_names [get_ports {{{ports}}}]")
 
 
-constrain("bottom", corner, control_east, "flush_valid flush_ready flush_last flush_pixel* mbist_* "
+constrain("bottom", corner, control_east, "flush_* mbist_* "
           + " ".join(f"scan_in[{chain}] scan_out[{chain}]" for chain in range(32, 37)))
-constrain("bottom", control_east, flush_east, "flush_data*")
 for group in range(8):
     box = tile_of_group(group).getBBox()
     constrain("bottom", box.xMin() / scale, box.xMax() / scale,

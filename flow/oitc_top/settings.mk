@@ -1,5 +1,8 @@
 # design
 export DESIGN = oitc_top
+# threads of every OpenROAD stage, pinned since results repeat only at one count; the top's detailed
+# route is the flow's longest step
+FLOW_THREADS = 8
 export DESIGN_JSON = design.json
 export FLOW_SDC = sdc/oitc_top.sdc
 export CLOCK_PORT = clk
@@ -29,7 +32,10 @@ export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFF
 export FLOORPLAN_SCRIPT = flow/oitc_top/floorplan.py
 export FLOORPLAN_HEIGHT_UM = 96.0
 export FLOORPLAN_MARGIN_UM = 1.08
-export FLOORPLAN_CONTROL_UM = 42.0
+# At 42 um the control region filled to about half its rows, and global placement put some 2,000 of
+# its cells in the strips above and below group 0, whose wires then overflowed the global route over
+# tile 0 on 7,300 edges (top-grt-02).
+export FLOORPLAN_CONTROL_UM = 62.0
 export FLOORPLAN_CHANNEL_UM = 8.6
 export FLOORPLAN_BANK_COLUMN_UM = 4.0
 export FLOORPLAN_ROW_HALO_UM = 0.5
@@ -57,6 +63,10 @@ export SCAN_KEEP = *.stage1* *.stage2* u_ahb.core_live* u_ahb.core_ready_sync* u
   *.u_sram.u_macro *.u_tile
 export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = clk:32,33,34,35 hclk:36
+# Each clock gate's flops follow each other in a chain: in top-cts-03, chained by location, the hold
+# misses left after repair (-91 ps at the fast corner) were shift paths between gated and ungated
+# branches.
+export SCAN_ORDER = clock_gate
 
 # placement
 export PLACE_VT = LVT RVT
@@ -99,6 +109,13 @@ export ROUTE_FILL_CELLS = $(foreach vt,L R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP
   DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 # The detailed router's first pass takes about 35 minutes and 18 GB here.
 export ROUTE_END_ITERATION = 40
+
+# ECO on the routed database, timed on its own extraction. Only the nets of new, resized or moved
+# cells and those with router markers are routed again: a whole new detailed route of the top is
+# the flow's longest step.
+export ECO_SETUP_MARGIN_PS = 0
+export ECO_HOLD_MARGIN_PS = 5
+export ECO_REROUTE_ALL = 0
 
 # GDS: the kit's cells and the tile's own layout; the kit ships no layout of the banks, which stay empty
 export GDS_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
