@@ -769,3 +769,30 @@ The tile is smaller than its estimate, at 12,700 to 16,800 cells after
 synthesis depending on the ABC script, of which 3,250 are scan flops. Its
 floorplan is sized from the synthesized cell area, not from the estimate. The
 measured counts of each run are in the run records.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit ``8d51460``, the RTL that the
+routed tile and the routed top were built from. A later change to it needs a
+reason from a report, a review or a failing test, and the run record that
+gives the reason names it. The outlines below are fixed with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - tile outline
+     - 53.568 x 84.0 um (4,499.7 um2), 1.57:1
+     - tile-signoff-03
+   * - tile cell area
+     - 2,875.6 um2 in 22,124 placed cells, 16,760 synthesized
+     - tile-signoff-03
+   * - tile utilization
+     - 69.0% of the 4,205.7 um2 core
+     - tile-signoff-03
+   * - top die outline
+     - 1157.760 x 96.120 um, the control region 62 um wide
+     - top-place-05

@@ -87,3 +87,39 @@ What remains
 - The residual hold misses (-91.4 ps) are scan shift paths between regions at the fast corner, where
   the delay buffers no longer match the trunk wire.
 - Not checked here: routed timing, the routed tile's latency, and the clock slew at sign-off.
+
+Tree on the routed tile's views (top-cts-04 and -05)
+----------------------------------------------------
+
+The routed tile's views give its registers a latency of 218.0 ps at SS (195.4 to 240.6 ps) and
+130.8 ps at FF behind the tile's clock pin, which the tuning now subtracts from each tile pin's
+target. Two changes of the placement record went into these runs: the top's chains ordered by
+clock gate, and in top-cts-05 the 62 um control region.
+
+============== ============ ============ ============ ============ ============= ==============
+run            setup WNS    setup TNS    hold WNS     hold         hold buffers  mean arrival
+                                                      endpoints                  SS / FF
+============== ============ ============ ============ ============ ============= ==============
+top-cts-03     -107.4 ps    -169.7 ps    -91.4 ps     8,708        3,431         737.5 / 494.1
+top-cts-04     -92.7 ps     -19.2 ns     -4.8 ps      312          449           625.8 / 403.5
+top-cts-05     -16.2 ps     -1.5 ns      -1.9 ps      1,370        347           570.4 / 382.2
+============== ============ ============ ============ ============ ============= ==============
+
+Hold endpoints are counted before the repair, and the slack figures are after it. The hold misses
+that top-cts-03 could not repair were shift paths between branches, and with the chains ordered by
+gate they are gone. The delay buffers fell from 564 to 285 and 125, and the trunk with its taps now
+costs about 570 ps at SS.
+
+In top-cts-04 the worst setup paths ran from ``flush_ready`` to the flush output register, whose
+clock came 91 ps before the reference register that the port budgets count from. In top-cts-05 the
+same path is the worst one left::
+
+  flush_ready (in) ... 7 cells ... flush_data[150]$_DFFE_PP_/D   1410.5
+  clock network delay 609.8 at the reference, 528.1 at the capture register   slack -16.2
+
+With both corners loaded, the reference register is the one nearest the mean at both, 609.8 ps
+at SS. The SS mean alone is 570.4 ps, so the flush output register stands 42 ps before it, which
+sign-off's clock check on port registers judges at each corner. The registers under one tap still
+spread: the group means lie between 553.8 and 598.3 ps, and group 1's tile registers come 40 ps
+after its other registers. The banks lead their tile's registers by 50.9 to 76.4 ps at SS and by
+30.9 to 44.2 ps at FF, so the lead at FF stays short of design review R8.

@@ -125,3 +125,38 @@ to R0 it failed ``macros/group*bank?[[]0?]?u_sram?u_macro`` on the eight mirrore
 Not checked: the clock tree, routing and its use of the reserved M6 bands, sign-off IR drop, hold at the fast
 corner, and the scan chains of the tiles at the top. Slack uses placement parasitics, ideal clocks and
 a tile abstract from placement, not routing.
+
+Floorplan on the routed tile (top-place-04 and -05)
+---------------------------------------------------
+
+The top was placed again on the RTL of commit 8d51460 and the routed tile's views. The routed tile's
+abstract obstructs M1 to M6 over the whole tile except the three reserved M6 bands, which the placed
+tile's earlier abstract did not on M4, so the global route now finds about half the M4 capacity
+that top-grt-01 saw (978,699 against 1,948,053 gcell tracks).
+
+Three changes went into these runs:
+
+- Every flush pin is under the control region. In top-grt-01 the flush data pins stood under
+  group 0 as well, and the output register spread along the south strip to x = 260 um.
+- The top's chains take the flops of one clock gate after another (``SCAN_ORDER = clock_gate``).
+  On top-place-03's global placement, chained by location, 5,320 of the 7,748 shift paths joined
+  two branches of the tree, and chained by gate 67 do. The scan wire grows from 36 to 67 mm there,
+  most of it in the control region.
+- The control region is 62 um wide instead of 42 (top-place-05). At 42 um (top-place-04) its rows
+  held cells at 45% to 56% of their area, and global placement put about 2,000 cells in the strips
+  above and below group 0, among them 882 synthesized gates and 439 cells of ``u_flush``.
+  Their wires overflowed the global route over tile 0 on 7,304 edges (top-grt-02). At 62 um the
+  region is filled to 30% to 43%, and the strips beside tile 0 hold 17 to 50 cells in each 10 um.
+
+=============== ============= ================ ==================== ============================
+run             control       placed setup     cells in the strips  global route overflow
+                region        (ideal clock)    beside group 0
+=============== ============= ================ ==================== ============================
+top-place-04    42 um                          about 2,000          7,304 edges (top-grt-02)
+top-place-05    62 um         +0.3 ps          17 to 50 per 10 um   448 edges (top-grt-03)
+=============== ============= ================ ==================== ============================
+
+The die of top-place-05 is 1157.760 um by 96.120 um. The bump array keeps 23 columns, and the bump
+file was written again from the new grid (414 source points for each net). The scan shift
+simulation passes all 37 chains of top-place-05 with the routed tile's netlist. The figure of
+top-place-04's placed setup was not kept.

@@ -58,3 +58,76 @@ Routed timing with extracted parasitics, hold repair after routing, the GDS, eve
 that needs the final layout, and the top with the routed tile's views. A whole detailed route of the
 top needs about an hour more than this run had, and the overflow at the control region's entry
 should be reduced before it, since most of the markers of the first pass are likely to sit there.
+
+Routing on the routed tile's views (top-grt-03, top-route-03)
+-------------------------------------------------------------
+
+The second routing pass reads the tree of top-cts-05, on the 62 um control region and the routed
+tile's views (see the placement and clock tree records), with the same layer adjustments and eight
+threads. The routed tile's abstract leaves a tile only its three reserved M6 bands for the top's
+horizontal wires. Global route overflows on 448 edges, spread over the tiles, where each group's
+chain bus crosses its tile::
+
+  M4    971687   283243  29.15%   2 / 1 /  82
+  M6   2006223   402787  20.08%   4 / 0 / 136
+  M7   1867760    40218   2.15%   0 / 1 / 178
+  Total                           7 / 7 / 448
+
+Before any repair there, setup is -70.0 ps (TNS -16.7 ns) at SS and hold -52.3 ps. Every worst
+setup path runs from ``flush_ready`` to the flush output register, whose clock comes 132 ps after
+the reference register's (650.4 ps against 518.6 ps), while the logic and wire take 350 ps of the
+port's 454 ps.
+
+The detailed router ran all 40 of its passes in 1 h 18 min with a peak of 25 GB:
+
+============ ======== ======== ======== ======== ======== ======== ======== ========
+pass         1        2        3        4        8        17       30       40
+============ ======== ======== ======== ======== ======== ======== ======== ========
+markers      20,137   4,146    2,894    488      306      38       37       31
+============ ======== ======== ======== ======== ======== ======== ======== ========
+
+Of the 31 markers left, 22 are shorts and 8 metal spacing, nearly all on M6 at y = 34.7 to 37.4 um
+over the tiles, where a chain bus wire (``group[N].u_flush_group.chain_east``) meets the tile's M6
+supply pin (``VDD``) between two reserved bands, and one on M4 at group 0's tile. The routed
+database has 676,865 um of wire and 522,772 vias.
+
+ECO attempts
+------------
+
+The shared ECO stage reads the routed database with its own extraction, repairs setup and hold at
+both corners, and routes again only the nets whose cells changed or that carry a marker
+(``ECO_REROUTE_ALL = 0`` at the top). On the extraction of top-route-03 setup is -65.9 ps (TNS
+-41.1 ns over 2,320 endpoints) and hold -38.2 ps (TNS -8.3 ns over 1,852 endpoints). Of the setup
+endpoints, 1,752 are the scan enable pins of the FIFO's flops, timed at core speed because the
+flow's constraints leave ``scan_en`` free, and 256 are the flush output register's data inputs.
+The hold misses are scan inputs, the BIST fail mask and the bank macros' address, write and enable
+inputs, whose banks lead their tiles by only 31 to 44 ps at FF.
+
+=========== ===================================================================================
+run         result
+=========== ===================================================================================
+top-eco-01  ``repair_timing`` crashed in buffer removal (signal 11 in ``Resizer::stitchTrees``)
+top-eco-02  without buffer removal: ``RSZ-0074`` in rebuffering, on a net created by the tree's
+            repair whose global route reaches one of its pins only
+top-eco-03  sizing, threshold swaps and pin swaps only: setup -65.9 to -62.0 ps (TNS -11.7 ns, 272
+            endpoints), then hold -38.2 to -13.2 ps (TNS -38 ps) with 68 buffers; its detailed
+            route, which keeps every untouched wire, stood at 470,704 markers a fifth of the way
+            through its first pass, and was stopped
+=========== ===================================================================================
+
+The tile's ECO routes every signal net again on its guides, which at the top would cost another
+1 h 20 min of detailed route. For this first pass the final database is therefore taken straight
+from the detailed route (``DB_BEFORE_FINAL``), and the ECO is open.
+
+Final database
+--------------
+
+``flow/common/final.tcl`` wrote the final database, DEF, netlist and SPEF from top-route-03, and
+``flow/common/gds.py`` the GDS with the tile's layout. The final report, at both corners on that
+extraction, gives setup -65.9 ps (TNS -41.1 ns) and hold -38.2 ps, and a mean clock arrival of
+582.8 ps at SS and 396.3 ps at FF. These are the flow's figures, with ``scan_en`` free; sign-off's
+are in the sign-off record.
+
+After the route a comment was changed in the pins script. make then ran the pins to scan stitch
+stages again and was stopped there, and the placed, tree, global-route and routed databases were
+marked as up to date by hand (``make -t``), since their inputs differ by that comment only.

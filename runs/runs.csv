@@ -42,3 +42,7 @@ top-grt-02,oitc_top,global route,SS+FF global-route RC,-122.8,-27760.0,-71.9,730
 top-place-05,oitc_top,placed,SS ideal clock,0.3,0.0,,,,,30148,0.0,"as top-place-04 with a 62 um control region; die 1157.76 x 96.12 um"
 top-cts-05,oitc_top,clock tree,SS+FF placement RC,-16.2,-1518.3,-1.9,,,,,0.0,"top-place-05; 125 delay buffers; 1370 hold endpoints, 347 hold buffers; mean arrival 570.4 ps SS, 382.2 ps FF; banks 50.9 to 76.4 ps ahead at SS, 30.9 to 44.2 at FF"
 top-grt-03,oitc_top,global route,SS+FF global-route RC,-70.0,-16680.0,-52.3,448,,,,0.0,"top-cts-05; repair_design only; overflow spread over the tiles' chain buses"
+top-route-03,oitc_top,detailed route,,,,,,31,,,0.0,"top-grt-03; 40 passes in 1 h 18 min at 8 threads, peak 25 GB; 20137 markers after the first pass; 31 left, M6 shorts of chain bus wires with the tiles' VDD pins between the bands"
+top-eco-01,oitc_top,ECO (stopped),SS+FF extracted,-65.9,-41139.8,-38.2,,,,,0.0,"top-route-03 on its own extraction; repair_timing crashed in buffer removal (signal 11 in Resizer::stitchTrees)"
+top-eco-02,oitc_top,ECO (stopped),SS+FF extracted,-65.9,-41139.8,-38.2,,,,,0.0,"as top-eco-01 without buffer removal; RSZ-0074 in rebuffering, a net whose global route misses a pin"
+top-eco-03,oitc_top,ECO (stopped),SS+FF extracted,-62.0,-11666.7,-13.2,,,,,0.0,"sizing, threshold and pin swaps only, then hold: setup -65.9 to -62.0 ps, hold -38.2 to -13.2 ps; its detailed route stood at 470704 markers at a fifth of its first pass and was stopped; no database kept"

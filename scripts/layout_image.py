@@ -1,4 +1,5 @@
-# draws the placed top with each tile's own placement inside its outline, as a PNG
+# draws the placed top with each tile's own placement inside its outline, and the top's M6 and M7
+# signal wires once it is routed, as a PNG
 # usage: openroad -python -exit scripts/layout_image.py TOP.odb TILE.odb OUT.png [X0 X1]
 # with X0 and X1, only that span of the die in microns
 import struct
@@ -76,8 +77,25 @@ for inst in top.getInsts():
     elif master.isBlock():
         fill(x0, y0, x1, y1, bank_colour)
         outline(x0, y0, x1, y1, edge_colour)
-    elif master.getType() not in ("CORE_WELLTAP",) and not master.getName().startswith("TAPCELL"):
+    elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER") and not master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
         fill(x0, y0, x1, y1, top_cell_colour)
+
+# the top's signal wires on its bus layers, once it is routed
+wire_colours = {"M6": (70, 110, 200), "M7": (200, 60, 160)}
+for net in top.getNets():
+    if net.isSpecial() or net.getWire() is None:
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia() or piece.layer.getName() not in wire_colours:
+                continue
+            fill(shape.xMin() / units, shape.yMin() / units, shape.xMax() / units, shape.yMax() / units,
+                 wire_colours[piece.layer.getName()])
 
 outline(0, 0, die.dx() / units, die.dy() / units, edge_colour)
 

@@ -30,7 +30,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+# a level may bound the repair, such as by -max_iterations
+set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) {*}$repair_args
 
 # Only new and resized cells move: the others are locked while the new ones are legalized.
 set changed {}

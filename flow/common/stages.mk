@@ -95,7 +95,9 @@ $(B)/11_route.odb: $(B)/10_grt.odb $(B)/stamps/route
 $(B)/12_eco.odb: $(B)/11_route.odb $(B)/stamps/eco $(FAST_LIBS)
 	$(call openroad,eco,flow/common/eco.tcl,$<,$@)
 
-$(B)/13_final.odb: $(B)/12_eco.odb $(B)/stamps/final
+# a level may take its final database straight from the detailed route (DB_BEFORE_FINAL)
+DB_BEFORE_FINAL ?= $(B)/12_eco.odb
+$(B)/13_final.odb: $(DB_BEFORE_FINAL) $(B)/stamps/final
 	$(call openroad,final,flow/common/final.tcl,$<,$@)
 	$(call openroad,final_report,flow/common/final_report.tcl,$@,)
 

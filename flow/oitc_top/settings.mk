@@ -110,12 +110,23 @@ export ROUTE_FILL_CELLS = $(foreach vt,L R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP
 # The detailed router's first pass takes about 35 minutes and 18 GB here.
 export ROUTE_END_ITERATION = 40
 
+# The final database comes straight from the detailed route. The ECO below repaired setup and hold on
+# the routed top (-65.9 to -62.0 ps and -38.2 to -13.2 ps), but its detailed route, which keeps the
+# untouched wires, stood at 470,704 markers a fifth of the way through its first pass (top-eco-03),
+# and was stopped.
+DB_BEFORE_FINAL = $(B)/11_route.odb
+
 # ECO on the routed database, timed on its own extraction. Only the nets of new, resized or moved
 # cells and those with router markers are routed again: a whole new detailed route of the top is
 # the flow's longest step.
 export ECO_SETUP_MARGIN_PS = 0
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_REROUTE_ALL = 0
+# At the clock tree, setup repair spent 2,100 iterations on the flush output register's enable
+# without gain, so the ECO's repair is bounded. On the routed top its buffer removal crashed (signal
+# 11 in Resizer::stitchTrees) and its rebuffering stopped on a net whose global route misses a pin
+# (RSZ-0074), so setup is repaired by sizing, threshold swaps and pin swaps only.
+export ECO_REPAIR_ARGS = -max_iterations 600 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 
 # GDS: the kit's cells and the tile's own layout; the kit ships no layout of the banks, which stay empty
 export GDS_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
