@@ -54,8 +54,22 @@ unknown for exactly its length and then returns the pattern, inverted where expe
      - pass, 37 chains
      - 153.8 s
 
+   * - ``build/oitc_top/8_place.odb`` of top-place-05
+     - ``oitc_tile/13_final.odb``
+     - 32 to 35: 1,933, 1,933, 1,933, 1,932, 36: 44
+     - pass, 37 chains
+     - 194.0 s
+   * - ``build/oitc_top/13_final.odb`` of top-route-03
+     - ``oitc_tile/13_final.odb``
+     - the same
+     - pass, 37 chains
+     - 219.4 s
+
 All but the first were checked from copies taken while the flow was running, so each is the database
-that stood in the flow's folder at that moment. The top's run with the tile netlists takes two and a half
+that stood in the flow's folder at that moment, except the last two, which are the databases of the
+runs named. The routed top and the routed tile share the database name ``13_final``, so the first run
+on them wrote both netlists to one file and Icarus stopped on two ``oitc_tile`` modules. Each netlist
+written from a database now carries the role (``design_`` or ``tile_``) in its name. The top's run with the tile netlists takes two and a half
 minutes, so CI runs only the tile. Most of the tile's run time goes to reading the kit's Liberty and
 writing the cell models.
 

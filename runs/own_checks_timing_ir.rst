@@ -116,6 +116,46 @@ Each bad input failed the run with exit status 1:
    * - the placed netlists (hold before the tree)
      - ``FAIL func fast: negative slack`` in four of six sessions
 
+Routed run (own-flat-routed-01)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on the outputs of top-signoff-01 and tile-signoff-03 links 208,948 leaf
+instances. Its first run failed in every session with 3,156 drivers without parasitics and 6,415
+partly annotated. Two causes were found:
+
+- The kept merge module's cells and nets reach the flat netlist as escaped names with a slash
+  (``\group[2].u_flush_group.u_east_merge/_059_``). The netlist reader keeps the slash escaped and
+  the SPEF reader, under the SPEF's own divider, does not, so none of the module's nets was
+  annotated. ``scripts/flat_timing.py`` now reads run-time copies of the top's netlist and SPEF in
+  which that slash is written ``__h__``. A copy that only escaped the slash in the SPEF changed
+  nothing.
+- 2,957 drivers have no load: the dummy loads of both levels' clock trees (2,934) and the 23 unread
+  AHB inputs. A driver whose net has no load now counts as annotated, and every other unannotated
+  driver still fails the session.
+
+Each session then took about 4 minutes:
+
+====== ====== =============== ================ ================ ===================== =====================
+mode   corner setup WNS (ps)  setup TNS (ps)   hold WNS (ps)    hold TNS (ps)         into / from tiles,
+                                                                                      hold (ps)
+====== ====== =============== ================ ================ ===================== =====================
+func   SS     -58.0           -9,955.9         -6.7             -14.7                 -3.0 / +49.8
+func   FF     +120.5          0                -38.2            -19,159.6             -23.7 / -22.1
+shift  SS     +3,141.3        0                -48.2            -130.5                -3.0 / +49.8
+shift  FF     +3,476.5        0                -48.3            -19,321.6             -23.7 / -22.1
+mbist  SS     -58.0           -9,955.9         -6.7             -14.7                 -3.0 / +49.8
+mbist  FF     +120.5          0                -38.2            -19,159.6             -23.7 / -22.1
+====== ====== =============== ================ ================ ===================== =====================
+
+The worst hold paths at FF out of the tiles run from a tile's write-data register to its bank
+(-22.1 ps), the case of design review R8, and those into the tiles from a fragment input port to the
+tile's skid register (-23.7 ps). Flat hold TNS at FF is about twice sign-off's at the top (-9.1 ns),
+which reads the tiles only through their views, and the setup WNS at SS is 5.7 ps worse than
+sign-off's. With a copy of the top's SPEF that lacks one
+net's parasitics (``*D_NET *1``), the session failed as it should::
+
+  FAIL load: 1 loaded drivers without parasitics and 0 partly annotated
+
 Reserved M6 bands
 -----------------
 

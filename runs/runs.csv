@@ -46,3 +46,5 @@ top-route-03,oitc_top,detailed route,,,,,,31,,,0.0,"top-grt-03; 40 passes in 1 h
 top-eco-01,oitc_top,ECO (stopped),SS+FF extracted,-65.9,-41139.8,-38.2,,,,,0.0,"top-route-03 on its own extraction; repair_timing crashed in buffer removal (signal 11 in Resizer::stitchTrees)"
 top-eco-02,oitc_top,ECO (stopped),SS+FF extracted,-65.9,-41139.8,-38.2,,,,,0.0,"as top-eco-01 without buffer removal; RSZ-0074 in rebuffering, a net whose global route misses a pin"
 top-eco-03,oitc_top,ECO (stopped),SS+FF extracted,-62.0,-11666.7,-13.2,,,,,0.0,"sizing, threshold and pin swaps only, then hold: setup -65.9 to -62.0 ps, hold -38.2 to -13.2 ps; its detailed route stood at 470704 markers at a fifth of its first pass and was stopped; no database kept"
+top-signoff-01,oitc_top,sign-off,SS/TT/FF extracted,-52.3,-5102.0,-38.2,,33,5232,31940,0.0,"whole run on top-route-03 and the routed tile, --record; SIGNOFF FAIL; open: structure, slack, clocks, electrical, routing, lvs; 179.4 mW; IR 1.10% VDD, 0.89% VSS; record oitc_top_signoff.rst"
+own-flat-routed-01,oitc_top,flat timing,SS/FF sign-off SPEF,-58.0,-9955.9,-48.3,,,,,,"make flat-timing on top-signoff-01 and tile-signoff-03, every mode; hold -38.2 ps at FF in func; record own_checks_timing_ir.rst"

@@ -42,15 +42,51 @@ def mend_clock_gates(path):
     return copy
 
 
+# The kept merge module's cells and nets reach the flat netlist as escaped names with a slash in them,
+# which the netlist reader keeps escaped and the SPEF reader does not, so none of them was annotated.
+# Run-time copies of the top's netlist and SPEF write that slash as SLASH_MARK instead.
+SLASH_MARK = "__h__"
+
+
+def without_slashes(netlist, spefs, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    text = Path(netlist).read_text()
+    mended = re.sub(r"\\\S+", lambda escaped: escaped.group(0).replace("/", SLASH_MARK), text)
+    if not any("/" in escaped for escaped in re.findall(r"\\\S+", text)):
+        return netlist, spefs
+    copy = folder / Path(netlist).name
+    copy.write_text(mended)
+    copies = {}
+    for corner, spef in spefs.items():
+        if spef == "none":
+            copies[corner] = spef
+            continue
+        lines = []
+        in_map = False
+        for line in Path(spef).read_text().splitlines(keepends=True):
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and not re.match(r"\*\d+ ", line):
+                in_map = False
+            if in_map and re.match(r"\*\d+ ", line):
+                index, name = line.split(" ", 1)
+                line = index + " " + name.replace("/", SLASH_MARK)
+            lines.append(line)
+        copies[corner] = str(folder / f"{corner}.spef")
+        Path(copies[corner]).write_text("".join(lines))
+    return str(copy), copies
+
+
 def session(args, mode, corner, libraries):
     folder = args.out / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     kit_corner = CORNERS[corner]
     spef = {level: "none" if directory == "none" else str(Path(directory) / f"{kit_corner}.spef")
             for level, directory in (("top", args.top_parasitics), ("tile", args.tile_parasitics))}
+    spef["top"] = args.top_spefs[corner]
     environment = os.environ | {
         "FLAT_MODE": mode, "FLAT_CORNER": corner, "FLAT_OUT": str(folder), "FLAT_LIBS": " ".join(map(str, libraries)),
-        "FLAT_TOP_NETLIST": args.top_netlist, "FLAT_TILE_NETLIST": args.tile_netlist,
+        "FLAT_TOP_NETLIST": args.top_netlist_read, "FLAT_TILE_NETLIST": args.tile_netlist,
         "FLAT_TOP_SPEF": spef["top"], "FLAT_TILE_SPEF": spef["tile"], "FLAT_CLOCKS": args.clocks,
     }
     log = folder / "session.log"
@@ -90,6 +126,13 @@ def main():
             sys.exit(f"flat_timing: FAIL, {path} does not exist")
     bank = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7" / BANK_LIB
     libraries = {corner: kit_libraries(args.out, CORNERS[corner]) + [bank] for corner in args.corners}
+
+    top_spefs = {corner: "none" if args.top_parasitics == "none" else str(Path(args.top_parasitics) / f"{CORNERS[corner]}.spef")
+                 for corner in args.corners}
+    for corner, spef in top_spefs.items():
+        if spef != "none" and not os.path.exists(spef):
+            sys.exit(f"flat_timing: FAIL, {spef} does not exist")
+    args.top_netlist_read, args.top_spefs = without_slashes(args.top_netlist, top_spefs, args.out / "names")
 
     jobs = [(mode, corner) for corner in args.corners for mode in args.modes]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -98,11 +98,36 @@ if {$complete} {
   regexp {Found (\d+) unannotated drivers} $text -> unannotated
   regexp {Found (\d+) partially unannotated drivers} $text -> partial
   if {![info exists unannotated] || ![info exists partial]} { fail "no parasitic annotation report" }
-  if {$unannotated || $partial} {
-    report_parasitic_annotation -report_unannotated > $out/unannotated.txt
-    fail "$unannotated drivers without parasitics and $partial partly annotated, listed in $out/unannotated.txt"
+  # A driver whose net has no load, such as a tree's dummy load or an unread input, has no wire to annotate.
+  set loaded 0
+  if {$unannotated} {
+    with_output_to_variable listed { report_parasitic_annotation -report_unannotated }
+    set section ""
+    foreach line [split $listed "\n"] {
+      if {[regexp {Found \d+ unannotated} $line]} { set section none; continue }
+      if {[regexp {Found \d+ partially} $line]} { set section partial; continue }
+      set name [string trim $line]
+      if {$section ne "none" || $name eq ""} continue
+      set driver [get_pins -quiet $name]
+      if {$driver ne ""} {
+        set net [get_nets -quiet -of_objects $driver]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+      } else {
+        fail "unannotated driver $name is neither a pin nor a port"
+      }
+      if {$net eq ""} continue
+      set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+        [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      if {[llength $loads]} { incr loaded }
+    }
+    puts "parasitics: [expr {$unannotated - $loaded}] unannotated drivers have no load"
   }
-  puts "parasitics: every driver annotated"
+  if {$loaded || $partial} {
+    report_parasitic_annotation -report_unannotated > $out/unannotated.txt
+    fail "$loaded loaded drivers without parasitics and $partial partly annotated, listed in $out/unannotated.txt"
+  }
+  puts "parasitics: every loaded driver annotated"
 }
 
 # figures

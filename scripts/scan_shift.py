@@ -34,14 +34,15 @@ def run(command, log, timeout):
         fail(f"{command[0]} ended with {result.returncode}, see {log}\n{tail}")
 
 
-def verilog_of(path, output):
+def verilog_of(path, output, label):
     """A netlist for the path: a .v as it is, a database through OpenROAD's write_verilog."""
     if not os.path.exists(path):
         fail(f"no such database or netlist: {path}")
     if not path.endswith(".odb"):
         return path
-    netlist_path = os.path.join(output, os.path.basename(path).removesuffix(".odb") + ".v")
-    script = os.path.join(output, "write_netlist.tcl")
+    # the label keeps a top and a tile database of the same name apart
+    netlist_path = os.path.join(output, f"{label}_{os.path.basename(path).removesuffix('.odb')}.v")
+    script = os.path.join(output, f"write_{label}_netlist.tcl")
     with open(script, "w") as out:
         out.write(f"read_db {os.path.abspath(path)}\nwrite_verilog {os.path.abspath(netlist_path)}\n")
     run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", script], netlist_path + ".log", 600)
@@ -269,7 +270,7 @@ def main():
     models = os.path.join(arguments.out, "asap7_cells.v")
     cells = asap7_models.write_models(models, "build/own_checks/kit")
 
-    design_path = verilog_of(arguments.design, arguments.out)
+    design_path = verilog_of(arguments.design, arguments.out, "design")
     modules = netlist.read(design_path)
     if len(modules) != 1:
         fail(f"{design_path} holds {len(modules)} modules, expected one flat level")
@@ -282,7 +283,7 @@ def main():
     used = {cell for cell, _, _ in module.instances}
     if TILE in used:
         if arguments.tile:
-            tile_path = verilog_of(arguments.tile, arguments.out)
+            tile_path = verilog_of(arguments.tile, arguments.out, "tile")
             tile_modules = netlist.read(tile_path)
             if TILE not in tile_modules:
                 fail(f"{tile_path} holds no {TILE}")

@@ -107,3 +107,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the synthesized flops after the power grid and the top's chains are stitched by location after global placement"
+
+# register file bits that the register map leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "above bit 15 only the ID register (0x4F495443) drives read data, and these are its zero bits; every other register reads 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register is wider than 10 bits, so write data above bit 9 is not stored; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"

@@ -9,78 +9,86 @@ hardened once and placed eight times in the top, `oitc_top`, between the
 sixteen 256x256 SRAM banks that hold the records. Eight fragments are
 accepted a cycle.
 
-![placed top level](doc/images/oitc_top_placed.png)
+![routed top level](doc/images/oitc_top_routed.png)
 
-The west end of the placed top (run top-place-03): the control region, then
-groups 0 and 1, each a bank (blue), the tile with its own placed cells
-(orange) and a second bank, with the top's cells in green. The picture is
-drawn by `scripts/layout_image.py` from the placed databases of both levels.
+The west end of the routed top (run top-route-03): the control region, then
+groups 0 and 1, each a bank (blue-grey), the tile with its own placed cells
+(orange) and a second bank, with the top's cells in green, its M6 wires in
+blue and its M7 wires in magenta. Each group's chain bus crosses its tile in
+the three reserved M6 bands. The picture is drawn by `scripts/layout_image.py`
+from the final databases of both levels.
 
-The design is **not signed off**. The tile is routed and passes every
-sign-off check (`SIGNOFF PASS oitc_tile`, run tile-signoff-03). The top has
-its clock trunk and a global route, but no detailed route, GDS or sign-off run
-yet, and its timing at the clock tree misses by about 100 ps at SS. The RTL is
-not frozen, because the top's runs are still calling for changes.
+The design is **not signed off**. The tile passes every sign-off check
+(`SIGNOFF PASS oitc_tile`, run tile-signoff-03). The top is routed, has a GDS
+and has had its first whole sign-off run (top-signoff-01, `SIGNOFF FAIL`),
+which leaves six checks open: setup misses by 52 ps at SS and hold by 38 ps
+at FF, the clock and data slew limits are broken on a few pins, and 9 router
+shorts between the chain buses and the tiles' M6 supply pins break routing and
+LVS. The RTL is frozen at commit `8d51460`.
 
 ## Targets and results
 
 The tile's figures come from tile-signoff-03, the whole sign-off run of the
-tile on the RTL and scripts of commit `7d68582`, and tile-signoff-04 repeated
-it with the same figures and verdict on commit `8d51460`. The top's figures come from
-top-cts-03 and top-grt-01 on the RTL of commit `364c3a7`, with the placed
-tile's views (ideal clock inside the tile), and are estimates at placement or
-global-route parasitics. Commit `8d51460` changed two top modules after those
-runs. The function figures come from `make function` on commit `8d51460`.
-Each run is a row of `runs/runs.csv`.
+tile on the RTL and scripts of commit `7d68582`, which tile-signoff-04
+repeated with the same figures and verdict on commit `8d51460`. The top's
+figures come from top-signoff-01 on the RTL of commit `8d51460` and the flow
+of commit `f1d5129`, with the routed tile's views. The function figures are
+those of the same run. Each run is a row of `runs/runs.csv`, and the recorded
+sign-off figures are in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +2.6 ps at SS, hold +3.6 ps at FF, routed and extracted | tile-signoff-03 |
-| core clock, top | the same, and 2.5 ns on the fabric clock | setup -142.5 ps and hold -82.5 ps at SS, global route, no repair there (open) | top-grt-01 |
-| banks ahead of the tile registers | 60 to 80 ps (design review R8) | 61.9 to 71.6 ps at SS, 38.6 to 44.6 ps at FF (open), placed tile views | top-cts-03 |
-| throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | bench |
+| core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +2.6 ps at SS, hold +3.6 ps at FF | tile-signoff-03 |
+| core clock, top | the same, and 2.5 ns on the fabric clock | setup -52.3 ps at SS (257 endpoints, 256 of them from `flush_ready`), hold -38.2 ps at FF (1,243 endpoints), removal -73.5 ps in shift (open) | top-signoff-01 |
+| banks ahead of the tile registers | 60 to 80 ps (design review R8) | 50.9 to 76.4 ps at SS, 30.9 to 44.2 ps at FF, and 1,078 bank inputs miss hold at FF (open) | top-cts-05, top-signoff-01 |
+| throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-01 |
 | tile size | about 22,000 cells | 16,760 synthesized, 22,124 placed with the tree and 3,316 hold buffers | tile-signoff-03 |
-| top's own size | about 13,000 cells (the plan's 18,000) | 28,916 synthesized, 43,496 with the tree and repair (open) | top-cts-03 |
-| SLVT cells | at most 28% per level | 1.6% in the tile, 0.0% in the top | tile-eco-02, top-cts-03 |
+| top's own size | about 13,000 cells (the plan's 18,000) | 29,291 synthesized, 31,940 placed (open) | top-signoff-01 |
+| SLVT cells | at most 28% per level | 1.6% in the tile, 0.0% in the top | tile-eco-02, top-place-05 |
 | tile outline | near 1.4:1 at 58% utilization | 1.57:1 (53.568 x 84.0 um), 57.2% at the floorplan, 69.0% routed (open) | tile-signoff-03 |
-| top outline | a row of eight groups, channels at most 12 um | 1137.78 x 96.12 um, channels 8.6 um | top-place |
+| top outline | a row of eight groups, channels at most 12 um | 1157.76 x 96.12 um, channels 8.6 um, control region 62 um | top-place-05 |
 | reserved M6 | a third of the tile's tracks, no tile wire on them | 438 of 1,313 tracks in three bands; no tile shape in them | `make check-m6-bands` on tile-signoff-03 |
-| port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; sign-off's sdc and constrained pass at both levels | tile-signoff-03, CI |
-| static IR drop | 3% of 0.7 V at 1.25 times the virus power per rail (tile 0.6%, top 1.8% at the virus power) | tile 0.41% (2.89 mV); top not run (open) | tile-signoff-03 |
-| power, virus workload | | tile 6.98 mW at TT | tile-signoff-03 |
-| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | `make function` |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 | `make function` |
-| scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on the routed tile; top: all 37 chains on the placed top with the tile netlists | `make scan-shift` |
+| port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; port registers within 38.7 ps of the mean arrival at SS (45.5 ps allowed) | top-signoff-01 |
+| static IR drop | 3% of 0.7 V at 1.25 times the virus power per rail (tile 0.6%, top 1.8% at the virus power) | tile 0.41% (2.89 mV); top 1.10% (7.71 mV) on VDD and 0.89% on VSS; every tile instance with the tile's own drop at least 11.4 mV inside 21 mV | tile-signoff-03, top-signoff-01, `make ir-report` |
+| power, virus workload | | tile 6.98 mW, top 179.4 mW at TT | tile-signoff-03, top-signoff-01 |
+| DRC and LVS | no class of error beyond a stock block's | tile clean; top DRC clean on its 232 windows, LVS one short (open) | tile-signoff-03, top-signoff-01 |
+| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | top-signoff-01 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 | top-signoff-01 |
+| scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on the routed tile; top: all 37 chains on the routed top with the routed tile's netlist | `make scan-shift` |
+| flat timing | every mode at SS and FF across the hierarchy | setup -58.0 ps at SS in func and mbist; hold -38.2 ps at FF in func and mbist and -48.3 ps in shift, -23.7 ps into the tiles and -22.1 ps from them (open) | own-flat-routed-01 (`make flat-timing` on top-signoff-01) |
+
+The IR maps of top-signoff-01 at the virus power are
+`doc/images/oitc_top_ir_vdd.png` and `doc/images/oitc_top_ir_vss.png`.
 
 ## What is closed and what is open
 
 Closed:
 - the specification, the interface, the design review table and the formal
   models document;
-- the RTL of both levels at full size, with its reference model and
-  testbench, which now also covers power-up with either clock late, a clock
-  stopped through both resets and a fabric clock of 40 MHz;
+- the RTL of both levels, frozen at commit `8d51460`, with its reference
+  model and a testbench that reaches 98.9% of lines and 99.0% of branches;
 - the tile: clock tree, routing, ECO, GDS, the hand-off views (LEF abstract,
   Liberty at slow, typical and fast, netlist, SPEF, SDC and pin order) and a
   whole sign-off run that passes in both modes;
+- the top's floorplan, clock trunk and a first routed GDS, and its checks of
+  function, equivalence, crossings, placement, macros, grid, power, IR drop,
+  DRC, parasitics and constraints;
 - the project's own scan shift simulation, four-state reset simulation,
   reserved-track check, flat timing script and IR report, each seen to fail
   on a bad input.
 
 Open, each listed in `signoff/pending`:
-- the top's detailed route, GDS, hand-off and every sign-off check that needs
-  them (timing, power, IR drop, DRC, LVS, equivalence), and flat timing
-  across the hierarchy, which needs the top's sign-off outputs;
-- the top's timing: the trunk's latency is about 740 ps at SS, the tree is
-  balanced at the slow corner only, and the global route overflows on 554
-  edges where the flush chain, the bank data and `flush_data` enter the
-  control region;
-- the top must be rebuilt on the routed tile's views and on the RTL of
-  commit `8d51460`, which loads the flush output register by a data enable
-  and keeps each group's BIST expected-data flops apart;
+- the top's timing: `flush_ready` reaches the flush output register about
+  40 ps late at SS, the banks lead their tiles by too little at FF (R8), the
+  clock slew limit is broken on 152 clock pins at TT, and the reset
+  synchronizers miss removal in shift mode;
+- the top's ECO: three attempts on the routed database failed (a crash in
+  buffer removal, a global-route error in rebuffering, and a detailed route
+  that did not converge), so the final database is the route's own;
+- the router's 9 shorts between chain bus wires and the tiles' M6 supply
+  pins, which also fail LVS;
 - the tile's aspect ratio and its routed utilization, and the top's cell
-  count against its estimate;
-- RTL freeze.
+  count against its estimate.
 
 ## Use
 
@@ -94,7 +102,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 |---|---|
 | `make ci` | the test command: lock, model tests, the bench with coverage and mutants, the four-state reset simulation, the tile's flow through the scan stitch with its checks and scan shift, the top's synthesis and the early sign-off of both levels |
 | `make tile-views` | the tile's flow to its routed views, one target a stage (`tile-synth`, `tile-floorplan`, ... `tile-eco`, `tile-final`, `tile-gds`) |
-| `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-final`) |
+| `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-final`); the top's final database is taken from its detailed route |
 | `make bench`, `make function` | the testbench on the RTL, and with coverage and mutants, through sign-off |
 | `make scan-shift`, `make reset-four-state` | the project's scan shift simulation (`SCAN_DB`, `SCAN_TILE`) and four-state reset simulation |
 | `make flat-timing`, `make check-m6-bands`, `make ir-report` | flat timing across the hierarchy, the tile's reserved M6 bands and the IR drop per tile instance, on sign-off's outputs |
