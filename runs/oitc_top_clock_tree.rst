@@ -123,3 +123,24 @@ sign-off's clock check on port registers judges at each corner. The registers un
 spread: the group means lie between 553.8 and 598.3 ps, and group 1's tile registers come 40 ps
 after its other registers. The banks lead their tile's registers by 50.9 to 76.4 ps at SS and by
 30.9 to 44.2 ps at FF, so the lead at FF stays short of design review R8.
+
+Bank lead tuned at FF (top-cts-06)
+----------------------------------
+
+Sign-off of the routed top (top-signoff-01) found 1,078 of its 1,243 hold misses at FF at the banks'
+inputs, up to -33.8 ps, which is the case of design review R8 with too short a lead. The tuning of
+each bank driver now measures the lead at the corner named by ``CTS_BANK_CORNER`` (``fast``) and
+steps by ``CTS_BANK_STEP_PS`` (10 ps, a delay buffer at FF). On the placed database of top-place-05,
+in a scratch build folder:
+
+============ ======================== ======================== ============ ==============
+run          bank lead at SS          bank lead at FF          hold buffers setup / hold
+============ ======================== ======================== ============ ==============
+top-cts-05   50.9 to 76.4 ps          30.9 to 44.2 ps          347          -16.2 / -1.9 ps
+top-cts-06   109.6 to 113.8 ps        62.0 to 65.7 ps          309          -16.2 / -1.9 ps
+============ ======================== ======================== ============ ==============
+
+The lead at SS comes out of the bank inputs' setup, which had at least 132 ps of slack at SS in
+top-signoff-01, so about 95 ps should remain. The worst setup path is still ``flush_ready`` to the
+flush output register. This tree was not routed, so hold at the bank inputs after routing and the
+bank inputs' setup are not checked yet; the routed databases of this session predate the change.

@@ -48,3 +48,4 @@ top-eco-02,oitc_top,ECO (stopped),SS+FF extracted,-65.9,-41139.8,-38.2,,,,,0.0,"
 top-eco-03,oitc_top,ECO (stopped),SS+FF extracted,-62.0,-11666.7,-13.2,,,,,0.0,"sizing, threshold and pin swaps only, then hold: setup -65.9 to -62.0 ps, hold -38.2 to -13.2 ps; its detailed route stood at 470704 markers at a fifth of its first pass and was stopped; no database kept"
 top-signoff-01,oitc_top,sign-off,SS/TT/FF extracted,-52.3,-5102.0,-38.2,,33,5232,31940,0.0,"whole run on top-route-03 and the routed tile, --record; SIGNOFF FAIL; open: structure, slack, clocks, electrical, routing, lvs; 179.4 mW; IR 1.10% VDD, 0.89% VSS; record oitc_top_signoff.rst"
 own-flat-routed-01,oitc_top,flat timing,SS/FF sign-off SPEF,-58.0,-9955.9,-48.3,,,,,,"make flat-timing on top-signoff-01 and tile-signoff-03, every mode; hold -38.2 ps at FF in func; record own_checks_timing_ir.rst"
+top-cts-06,oitc_top,clock tree,SS+FF placement RC,-16.2,-1518.3,-1.9,,,,,0.0,"top-place-05 with the bank lead tuned at FF (CTS_BANK_CORNER = fast); banks 62.0 to 65.7 ps ahead at FF, 109.6 to 113.8 at SS; 1344 hold endpoints, 309 hold buffers; scratch build, not routed"

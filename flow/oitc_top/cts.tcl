@@ -328,11 +328,12 @@ for {set round 1} {$round <= 16} {incr round} {
         set target [expr {[dict get $means $group] - $tile_latency}]
       }
       bank {
-        set now [arrival [iterm_name [lindex $entry 3]]]
-        set target [expr {[arrival "[[lindex $tiles $group] getName]/clk"] + $tile_latency - $::env(CTS_BANK_AHEAD_PS)}]
+        set corner $::env(CTS_BANK_CORNER)
+        set now [arrival_at [iterm_name [lindex $entry 3]] $corner]
+        set target [expr {[arrival_at "[[lindex $tiles $group] getName]/clk" $corner] + $latency_at($corner) - $::env(CTS_BANK_AHEAD_PS)}]
       }
     }
-    set steps [expr {int(round(($target - $now) / $step))}]
+    set steps [expr {int(round(($target - $now) / ($kind eq "bank" ? $::env(CTS_BANK_STEP_PS) : $step)))}]
     puts [format "CTS round %d %-48s arrival %6.1f target %6.1f ps" $round $name $now $target]
     if {abs($target - $now) <= $::env(CTS_TOLERANCE_PS) || $steps == 0} continue
     set input [input_of $name $kind]

@@ -88,8 +88,12 @@ export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CTS_DELAY_STEP_PS = 18
 export CTS_TOLERANCE_PS = 8
-# the banks lead the tile registers by 60 to 80 ps, for hold at the macro inputs
+# The banks lead the tile registers by 60 to 80 ps, for hold at the macro inputs, which binds at FF.
+# Tuned at SS to 70 ps, the lead shrank to 31 to 44 ps at FF (top-cts-05), where delay buffers are
+# quicker and the wire is not, so the lead is tuned at FF with that corner's delay-buffer step.
 export CTS_BANK_AHEAD_PS = 70
+export CTS_BANK_CORNER = fast
+export CTS_BANK_STEP_PS = 10
 export CTS_SETUP_MARGIN_PS = 0
 export CTS_HOLD_MARGIN_PS = 0
 

@@ -22,9 +22,9 @@ The design is **not signed off**. The tile passes every sign-off check
 (`SIGNOFF PASS oitc_tile`, run tile-signoff-03). The top is routed, has a GDS
 and has had its first whole sign-off run (top-signoff-01, `SIGNOFF FAIL`),
 which leaves six checks open: setup misses by 52 ps at SS and hold by 38 ps
-at FF, the clock and data slew limits are broken on a few pins, and 9 router
-shorts between the chain buses and the tiles' M6 supply pins break routing and
-LVS. The RTL is frozen at commit `8d51460`.
+at FF, the clock slew limit is broken on 152 clock pins at TT and the data
+slew limit on 35 pins at SS, and 9 router shorts between the chain buses and
+the tiles' M6 supply pins break routing and LVS. The RTL is frozen at commit `8d51460`.
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ sign-off figures are in `runs/signoff.csv`.
 |---|---|---|---|
 | core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +2.6 ps at SS, hold +3.6 ps at FF | tile-signoff-03 |
 | core clock, top | the same, and 2.5 ns on the fabric clock | setup -52.3 ps at SS (257 endpoints, 256 of them from `flush_ready`), hold -38.2 ps at FF (1,243 endpoints), removal -73.5 ps in shift (open) | top-signoff-01 |
-| banks ahead of the tile registers | 60 to 80 ps (design review R8) | 50.9 to 76.4 ps at SS, 30.9 to 44.2 ps at FF, and 1,078 bank inputs miss hold at FF (open) | top-cts-05, top-signoff-01 |
+| banks ahead of the tile registers | 60 to 80 ps (design review R8) | 50.9 to 76.4 ps at SS, 30.9 to 44.2 ps at FF, and 1,078 bank inputs miss hold at FF (open); tuned at FF in the flow of the next commit, 62.0 to 65.7 ps at FF, not yet routed | top-cts-05, top-signoff-01, top-cts-06 |
 | throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-01 |
 | tile size | about 22,000 cells | 16,760 synthesized, 22,124 placed with the tree and 3,316 hold buffers | tile-signoff-03 |
 | top's own size | about 13,000 cells (the plan's 18,000) | 29,291 synthesized, 31,940 placed (open) | top-signoff-01 |
@@ -79,7 +79,9 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 - the top's timing: `flush_ready` reaches the flush output register about
-  40 ps late at SS, the banks lead their tiles by too little at FF (R8), the
+  40 ps late at SS, the banks lead their tiles by too little at FF (R8; the
+  tree now tunes that lead at FF, which has been run only to the clock tree,
+  top-cts-06), the
   clock slew limit is broken on 152 clock pins at TT, and the reset
   synchronizers miss removal in shift mode;
 - the top's ECO: three attempts on the routed database failed (a crash in
