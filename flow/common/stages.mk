@@ -44,7 +44,8 @@ $(eval $(call stamp,stitch,flow/common/scan_stitch.py flow/common/stage.py,SCAN_
 $(eval $(call stamp,place,flow/common/place.tcl flow/common/open.tcl $(SDC_FILES),PLACE_%))
 # a level may build its clock tree with a script of its own
 CTS_SCRIPT ?= flow/common/cts.tcl
-$(eval $(call stamp,cts,$(CTS_SCRIPT) flow/common/open_corners.tcl $(SDC_FILES),CTS_% PLACE_VT))
+# and may repair a second mode after it in a session of its own (CTS_POST_SCRIPT)
+$(eval $(call stamp,cts,$(CTS_SCRIPT) $(CTS_POST_SCRIPT) $(CTS_POST_SDC) flow/common/open_corners.tcl $(SDC_FILES),CTS_% PLACE_VT))
 $(eval $(call stamp,grt,flow/common/global_route.tcl flow/common/open_corners.tcl $(SDC_FILES),ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_GLOBAL_ARGS ROUTE_%_MARGIN_PS CTS_%_MARGIN_PS PLACE_VT GRID_RESERVED_M6))
 $(eval $(call stamp,route,flow/common/detail_route.tcl flow/common/open.tcl,ROUTE_FILL_CELLS ROUTE_END_ITERATION))
 $(eval $(call stamp,eco,flow/common/eco.tcl flow/common/open_corners.tcl $(SDC_FILES),ECO_% ROUTE_FILL_CELLS ROUTE_END_ITERATION PLACE_VT))
@@ -84,6 +85,7 @@ $(B)/8_place.odb: $(B)/7_stitch.odb $(B)/stamps/place
 
 $(B)/9_cts.odb: $(B)/8_place.odb $(B)/stamps/cts $(FAST_LIBS)
 	$(call openroad,cts,$(CTS_SCRIPT),$<,$@)
+	$(if $(CTS_POST_SCRIPT),$(call openroad,cts_post,$(CTS_POST_SCRIPT),$@,$@))
 
 $(B)/10_grt.odb: $(B)/9_cts.odb $(B)/stamps/grt
 	$(call openroad,grt,flow/common/global_route.tcl,$<,$@)

@@ -128,6 +128,28 @@ dict for {region input} $tap_input {
 }
 puts "CTS trunk: [llength $trunk_buffers] buffers, root at x [um $root_x], taps at y [um $trunk_y]"
 
+# late registers
+# The registers named by CTS_LATE_REGISTERS in the control region hang on a buffer of their own beside
+# the control feed, tuned below to CTS_LATE_PS after the mean under the control tap. They are the flush
+# output register and the FIFO state that flush_ready reaches: that port's budget counts from the mean
+# arrival, and with a 5% derate the launch is taken late and the capture early, so under the tap they
+# missed setup by 40.8 ps at SS (top-signoff-01). Sign-off allows port registers up to 45.5 ps from the
+# mean.
+set late_patterns [expr {[info exists ::env(CTS_LATE_REGISTERS)] ? $::env(CTS_LATE_REGISTERS) : {}}]
+set late_net ""
+if {[llength $late_patterns]} {
+  set late_net [buffer_at clk_late_control $trunk_master \
+    [expr {[lindex [[$block findInst clk_feed_control] getLocation] 0] + [$trunk_master getWidth] * 3}] $trunk_y \
+    [dict get $feed_nets control]]
+}
+proc is_late {inst region} {
+  if {$region ne "control" || $::late_net eq ""} { return 0 }
+  foreach pattern $::late_patterns {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
 # sinks to their region's tap
 # The tiles' and banks' clock pins stay off the tree builder's macro tree, and the clock gates off the
 # tap. They hang on the region's feed, so that a gate and its own tree can keep up with the
@@ -152,19 +174,67 @@ foreach iterm [$clock_net getITerms] {
     dict set tuned [$inst getName] [list gate $region [$iterm getMTerm]]
     continue
   }
+  if {[is_late $inst $region]} {
+    $iterm connect $late_net
+    dict incr counts late
+    continue
+  }
   $iterm connect [dict get $tap_nets $region]
   dict incr counts $region
+}
+if {$late_net ne ""} {
+  if {![dict exists $counts late]} { error "cts: no register matches CTS_LATE_REGISTERS" }
+  dict set tuned clk_late_control [list late control]
 }
 dict for {region count} $counts { puts "CTS region $region: $count registers on its tap" }
 puts "CTS clock gates: [llength $gated_nets]"
 
 # leaf trees under the taps and the clock gates, and the fabric clock's own tree
 set fabric_net [[$block findBTerm hclk] getNet]
-set leaf_nets [concat [dict values $tap_nets] $gated_nets [list $fabric_net]]
+set leaf_nets [concat [dict values $tap_nets] $gated_nets [expr {$late_net eq "" ? {} : [list $late_net]}] [list $fabric_net]]
 clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets { $net getName }]] \
-  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -repair_clock_nets \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -no_insertion_delay
+
+# far sinks
+# With under 120 registers a tap spread over a group's 145 by 90 um, the tree builder leaves single
+# registers on a leaf buffer up to 100 um away, and their clock pins reached 165 ps at the slow
+# corner here and 162.8 ps at TT after routing (top-signoff-01), against sign-off's 60 ps. Each
+# register clock pin further than CTS_SINK_DISTANCE_UM from its leaf buffer gets a buffer of its own
+# beside it, shared with other such pins of the same leaf within a quarter of that distance.
+set sink_master [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
+set sink_limit [expr {round($::env(CTS_SINK_DISTANCE_UM) * $dbu)}]
+set sink_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set placed {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {![string match *DFF* [master_name $inst]] && ![string match SDF* [master_name $inst]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $sink_limit} continue
+    set near ""
+    foreach {buffer_net bx by} $placed {
+      if {abs($x - $bx) + abs($y - $by) <= $sink_limit / 4} { set near $buffer_net }
+    }
+    if {$near eq ""} {
+      incr sink_buffers
+      set near [buffer_at "clk_sink_$sink_buffers" $sink_master $x $y $net]
+      lappend placed $near $x $y
+    }
+    $term disconnect
+    $term connect $near
+  }
+}
+puts "CTS far sinks: $sink_buffers buffers"
 
 # tile latency from its views
 # The clock tree paths of each view give the earliest and latest latency inside the tile. A view
@@ -251,7 +321,7 @@ proc tree_root {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match ICG* [master_name $inst]]} {
+    if {[string match ICG* [master_name $inst]] || [string match clk_late* [$inst getName]]} {
       set root [$inst getName]
     } elseif {![string match clk_tap* [$inst getName]]} {
       set root [tree_root [[$inst findITerm A] getNet]]
@@ -281,6 +351,8 @@ proc tree_means {} {
     set time [expr {[dict get $times core_clk slow] * 1e12}]
     if {$root eq "tap"} {
       dict lappend sums $region $time
+    } elseif {[string match clk_late* $root]} {
+      dict lappend sums $root $time
     } else {
       dict lappend sums $root $time
       dict lappend sums "gated $region" $time
@@ -296,7 +368,8 @@ proc input_of {name kind} {
 
 # First every tap is delayed to the latest mean of any region's gated registers, so that all regions
 # meet one latency. Then each clock gate is tuned so that its registers meet the mean under its tap,
-# each tile's clock pin so that its registers meet that mean too, and last each bank
+# the late registers so that they come CTS_LATE_PS after it, each tile's clock pin so that its
+# registers meet that mean too, and last each bank
 # CTS_BANK_AHEAD_PS ahead of its tile's registers. An early one gets delay buffers in front of it, a
 # late one loses them, and all are measured again after each round.
 dict for {region net} $tap_nets {
@@ -322,6 +395,10 @@ for {set round 1} {$round <= 16} {incr round} {
       gate {
         set now [dict get $means $name]
         set target [dict get $means $group]
+      }
+      late {
+        set now [dict get $means $name]
+        set target [expr {[dict get $means $group] + $::env(CTS_LATE_PS)}]
       }
       tile {
         set now [arrival "[[lindex $tiles $group] getName]/clk"]
@@ -367,7 +444,7 @@ for {set round 1} {$round <= 16} {incr round} {
   }
   if {!$changed} {
     switch $phase {
-      tap { set phase {gate tile} }
+      tap { set phase {gate tile late} }
       bank { break }
       default { set phase bank }
     }
@@ -429,7 +506,10 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
   repair_tie_fanout -separation 1 [join $tie /]
 }
 estimate_parasitics -placement
-repair_design
+# Routed wires between groups detour over the banks and tiles on M6 and M7, which placement's estimate
+# does not see: 35 pins, scan inputs of the BIST fail mask, reached 464 ps against 320 at SS after
+# routing (top-signoff-01). Slew and capacitance are repaired here with a margin.
+repair_design -slew_margin $::env(CTS_SLEW_MARGIN_PCT) -cap_margin $::env(CTS_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)

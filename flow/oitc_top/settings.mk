@@ -82,8 +82,6 @@ export CTS_TRUNK_Y_UM = 3.0
 export CTS_TRUNK_SEGMENT_UM = 150
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 40
 export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CTS_DELAY_STEP_PS = 18
@@ -95,7 +93,27 @@ export CTS_BANK_AHEAD_PS = 70
 export CTS_BANK_CORNER = fast
 export CTS_BANK_STEP_PS = 10
 export CTS_SETUP_MARGIN_PS = 0
-export CTS_HOLD_MARGIN_PS = 0
+# Routing took up to 38 ps of hold at FF from the tree's repair at a margin of 0 (top-signoff-01,
+# outside the banks), so the tree repairs hold with the tile's margin.
+export CTS_HOLD_MARGIN_PS = 10
+# For sign-off's clock slew of 60 ps at TT: smaller leaf clusters, and a buffer beside each register
+# that its leaf reaches over more than 30 um (see the top's clock tree script).
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 24
+export CTS_SINK_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_SINK_DISTANCE_UM = 30
+# the flush output register and the FIFO state behind flush_ready, clocked after the control mean
+export CTS_LATE_REGISTERS = flush_data* flush_pixel* flush_last* u_flush.output_valid* u_flush.u_fifo.read_pointer* \
+  u_flush.u_fifo.count*
+export CTS_LATE_PS = 25
+# slew and capacitance margin of the tree stage's repair, in percent
+export CTS_SLEW_MARGIN_PCT = 30
+# shift mode's hold and removal, which the flow's constraints leave out, repaired after the tree
+export CTS_POST_SCRIPT = flow/oitc_top/cts_shift.tcl
+export CTS_POST_SDC = sdc/oitc_top_shift.sdc
+# Only misses are repaired there: with the tree's margin of 10 ps it put 38 ps on flush_ready, whose
+# hold in shift mode stood at +9.6 ps, and so took that from the port's setup in func mode.
+export CTS_POST_HOLD_MARGIN_PS = 0
 
 # routing: M7 for the top's buses and the tiles' reserved M6 bands; M8 and M9 carry only supply
 export ROUTE_SIGNAL_LAYERS = M2-M7
