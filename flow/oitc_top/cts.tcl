@@ -199,13 +199,38 @@ clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets { $net getName }]] \
 
 # far sinks
 # With under 120 registers a tap spread over a group's 145 by 90 um, the tree builder leaves single
-# registers on a leaf buffer up to 100 um away, and their clock pins reached 165 ps at the slow
-# corner here and 162.8 ps at TT after routing (top-signoff-01), against sign-off's 60 ps. Each
-# register clock pin further than CTS_SINK_DISTANCE_UM from its leaf buffer gets a buffer of its own
-# beside it, shared with other such pins of the same leaf within a quarter of that distance.
+# registers on a leaf buffer up to 124 um away, and their clock pins reached 165 ps at the slow
+# corner here and 162.8 ps at TT after routing (top-signoff-01), against sign-off's 60 ps. A buffer
+# beside each such register mended the slew but left it up to 160 ps behind its neighbours at FF on
+# the global route (top-cts-08), which broke hold. Each register clock pin further than
+# CTS_SINK_DISTANCE_UM from its leaf buffer therefore moves to the nearest leaf buffer of any tap,
+# since the taps are tuned to one latency below; only where none lies that near does it get a buffer
+# of its own beside it, shared with other such pins of the same leaf within a quarter of that
+# distance.
 set sink_master [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
 set sink_limit [expr {round($::env(CTS_SINK_DISTANCE_UM) * $dbu)}]
+proc is_register {inst} {
+  set master [master_name $inst]
+  return [expr {[string match *DFF* $master] || [string match SDF* $master]}]
+}
+set tap_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match *clk_tap_* [$net getName]]} continue
+  set driver ""
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[is_register [$term getInst]]} {
+      incr loads
+    }
+  }
+  if {$driver ne "" && $loads && [string match clkbuf* [$driver getName]]} {
+    lappend tap_leaves [list $net {*}[$driver getLocation]]
+  }
+}
 set sink_buffers 0
+set sink_moves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
@@ -213,28 +238,44 @@ foreach net [$block getNets] {
     if {[$term isOutputSignal]} { set driver [$term getInst] }
   }
   if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
+  set on_tap [string match *clk_tap_* [$net getName]]
   lassign [$driver getLocation] driver_x driver_y
   set placed {}
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} continue
     set inst [$term getInst]
-    if {![string match *DFF* [master_name $inst]] && ![string match SDF* [master_name $inst]]} continue
+    if {![is_register $inst]} continue
     lassign [$inst getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $sink_limit} continue
-    set near ""
-    foreach {buffer_net bx by} $placed {
-      if {abs($x - $bx) + abs($y - $by) <= $sink_limit / 4} { set near $buffer_net }
+    set nearest ""
+    if {$on_tap} {
+      set best $sink_limit
+      foreach leaf $tap_leaves {
+        lassign $leaf leaf_net lx ly
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$distance <= $best} {
+          set best $distance
+          set nearest $leaf_net
+        }
+      }
     }
-    if {$near eq ""} {
-      incr sink_buffers
-      set near [buffer_at "clk_sink_$sink_buffers" $sink_master $x $y $net]
-      lappend placed $near $x $y
+    if {$nearest ne ""} {
+      incr sink_moves
+    } else {
+      foreach {buffer_net bx by} $placed {
+        if {abs($x - $bx) + abs($y - $by) <= $sink_limit / 4} { set nearest $buffer_net }
+      }
+      if {$nearest eq ""} {
+        incr sink_buffers
+        set nearest [buffer_at "clk_sink_$sink_buffers" $sink_master $x $y $net]
+        lappend placed $nearest $x $y
+      }
     }
     $term disconnect
-    $term connect $near
+    $term connect $nearest
   }
 }
-puts "CTS far sinks: $sink_buffers buffers"
+puts "CTS far sinks: $sink_moves moved to a nearer tap leaf, $sink_buffers buffers"
 
 # tile latency from its views
 # The clock tree paths of each view give the earliest and latest latency inside the tile. A view
