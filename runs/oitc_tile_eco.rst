@@ -41,7 +41,13 @@ write ``10_grt.odb`` again, with the same size. An interrupted views target also
 route running, which wrote ``11_route.odb`` again at 04:10 with the same size and the same three
 markers. The later databases were not rebuilt on these copies: their files were touched so that make
 takes them as current. A clean ``make tile-views`` from this checkout will route the tile again and
-should reproduce these figures, but that was not run.
+should reproduce these figures, but that was not run then.
+
+A later session found the build folder empty and ran ``make tile-views tile-gds`` from nothing on the
+flow of commit ``9fea67a`` (tile-rebuild-01). The router's 12 passes ended with 3 markers again, and
+the ECO's route with none. The final report gave +2.6 ps of setup at SS and +3.6 ps of hold at FF.
+The whole sign-off run on it (tile-signoff-05) wrote the same 16 figures to ``runs/signoff.csv`` as
+tile-signoff-04, so that file did not change.
 
 Not checked: the new hold buffer against flat timing at the top, and whether rerouting every net is
 needed when only a few cells change (the kept-wire mode crashed once, on one net).

@@ -40,3 +40,13 @@ markers in 12 rules that stock blocks break too, which sign-off does not judge.
 
 Not checked: the deck ran on 36 of the 54 windows of the die, the two mutants that survive were not
 reviewed, and hold at the top against the tile's views is for the top's own runs.
+
+Rebuilt from an empty build folder (tile-signoff-05)
+----------------------------------------------------
+
+``signoff run signoff/oitc_tile.toml --out build/signoff/oitc_tile -j 4 --record`` on the tile of
+tile-rebuild-01 (see the ECO record), which make built from an empty build folder, gave
+``SIGNOFF PASS oitc_tile``: 26 checks passed and 8 were not applicable. It took 20 minutes beside the
+top's own stages. Every figure it recorded equals tile-signoff-04's: setup +2.6 ps, hold +3.6 ps,
+6.98 mW, 2,875.6 um2 of cells. ``make check-m6-bands`` and ``make scan-shift`` on its final database
+passed: no shape in the reserved bands, and all 4 chains shifted.

@@ -144,3 +144,66 @@ The lead at SS comes out of the bank inputs' setup, which had at least 132 ps of
 top-signoff-01, so about 95 ps should remain. The worst setup path is still ``flush_ready`` to the
 flush output register. This tree was not routed, so hold at the bank inputs after routing and the
 bank inputs' setup are not checked yet; the routed databases of this session predate the change.
+
+Every sign-off mode at the tree (top-cts-07 to top-cts-09)
+----------------------------------------------------------
+
+The first whole sign-off of the top (top-signoff-01) left four classes of miss that the tree stage
+can reach: ``flush_ready`` to the flush output register, clock-pin slew at TT on registers far from
+their leaf buffer, removal at the reset synchronizers in shift mode, and hold after routing. The
+top's tree stage (``flow/oitc_top/cts.tcl`` with the settings in ``flow/oitc_top/settings.mk``) now
+does the following, in this order:
+
+- **Late flush registers.** The registers named by ``CTS_LATE_REGISTERS`` hang on a buffer of their
+  own beside the control region's feed: the flush output register, ``flush_pixel``, ``flush_last``,
+  the output valid flag, and the FIFO's read pointer and count. The buffer is tuned to come
+  ``CTS_LATE_PS`` (25 ps) after the mean under the control tap. ``flush_ready``'s budget counts from
+  the mean arrival, and with the 5% derate the launch is taken late and the capture early, so under
+  the plain tap that port's paths missed setup by 40.8 ps at SS. Sign-off allows a port register up
+  to 45.5 ps from the mean.
+- **Far sinks.** A register clock pin more than ``CTS_SINK_DISTANCE_UM`` (30 um) from its leaf
+  buffer moves to the nearest leaf buffer of any tap. Only where no leaf lies that near does it get
+  a ``BUFx4`` of its own beside it. Leaf clusters are now at most 12 registers within 24 um.
+- **Repair margins.** ``repair_design`` runs with a 30% slew and capacitance margin, and hold is
+  repaired with a 10 ps margin.
+- **Shift mode.** A second session (``flow/oitc_top/cts_shift.tcl``, the shared stage's new
+  ``CTS_POST_SCRIPT`` hook) reads the shift mode's own constraints and repairs hold and removal
+  there with no margin. The flow's constraints leave ``scan_en`` and ``test_mode`` free and put no
+  hold check on the resets.
+
+Its wires are estimated before the constraints are read, since the reference register that the
+port budgets count from is chosen when the constraints are read. A probe that read the constraints
+first chose a register 24 ps off the mean at FF, and reported hold misses at the tiles' fragment
+inputs that the stage itself did not have.
+
+============ ================================================== =========== ========== ======
+run          tree                                               setup (SS)  hold (FF)  notes
+============ ================================================== =========== ========== ======
+top-cts-07   scratch, placed tile's views; late registers, far  +0.4 ps     +5.7 ps    a
+             sinks buffered, both repairs
+top-cts-08   routed tile's views; as top-cts-07                 +2.5 ps     +4.4 ps    b
+top-cts-09   routed tile's views; far sinks moved to the        +3.2 ps     +4.4 ps    c
+             nearest tap leaf first
+============ ================================================== =========== ========== ======
+
+a. Timed in each sign-off mode at both corners on placement parasitics in separate sessions, with
+   the constraints read after the wires were estimated. Every mode met setup and hold: the worst
+   setup was +0.4 ps, on ``flush_ready`` to the FIFO count. The worst clock-pin slew at SS was
+   56 ps; it had been 165 ps before the far-sink buffers. With the tree's 10 ps hold margin in the
+   shift session too, that session put 38 ps of hold buffer on ``flush_ready``, whose shift-mode hold
+   stood at +9.6 ps. That cost func setup 27 ps, so the shift session repairs misses only.
+b. The flow's own report after the tree, in which ``scan_en`` and ``test_mode`` are free. On the
+   global route (top-grt-04), 129 far-sink buffers left registers up to 160 ps behind their
+   neighbours at FF, and hold missed by 50.5 ps between a group's threshold registers.
+c. Of the far sinks, 76 moved to a nearer tap leaf and 108 got a buffer. The shift session found
+   removal at -28.7 ps and left +2.2 ps with 4 buffers. The banks lead their tile's registers by
+   109.6 to 113.8 ps at SS and 62.0 to 65.7 ps at FF, with the tile's latency of 218.0 ps at SS
+   and 130.8 ps at FF taken from its routed views. The mean arrival is 579.1 ps at SS and 379.9 ps
+   at FF. The late registers' mean is 615.0 ps, 24.1 ps after the control tap's 590.9 ps.
+
+On the global route of top-cts-09 (top-grt-05), hold at FF is -42.1 ps on one path, from a
+group's ``idle_all_in`` register to its BIST comparator, and -17.8 ps or better on the others. Every
+setup miss on the global route is a bound that only the flow has: ``test_mode`` or ``rst_n`` to a
+register within one period, ignoring clock latency. Sign-off holds both of those constant. The
+flush paths have +2.9 ps at SS. The global route overflows on 708 edges, against 520 for
+top-cts-08, and the detailed router is left to clear them.

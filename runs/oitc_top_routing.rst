@@ -131,3 +131,40 @@ are in the sign-off record.
 After the route a comment was changed in the pins script. make then ran the pins to scan stitch
 stages again and was stopped there, and the placed, tree, global-route and routed databases were
 marked as up to date by hand (``make -t``), since their inputs differ by that comment only.
+
+Routing on the tree of every sign-off mode (top-grt-05, top-route-04)
+---------------------------------------------------------------------
+
+The third routing pass reads the tree of top-cts-09 (see the clock tree record). The build folder had
+been emptied, so make built everything from nothing: the tile (tile-rebuild-01), then the top from
+synthesis, on the flow of commit ``b986628`` with eight threads. Global route overflows on 708 edges,
+against 448 in top-grt-03. That is 582 congested boxes, counted from ``grt_congestion.rpt``:
+
+- horizontal boxes at a tile's height of 35 to 50 um, around the middle reserved band;
+- horizontal boxes in the rows under the macros, within 10 um of the die's south edge;
+- vertical boxes over groups 1, 3 and 5.
+
+Most of the nets in them are the chain buses (``group[N].u_flush_group.chain_east``) and the
+banks' read data. The flow's own setup misses on the global route are all bounds from ``test_mode``
+or ``rst_n``, which sign-off holds constant. Hold at FF is -42.1 ps on one path.
+
+The detailed router needed five passes, against the 40 of top-route-03:
+
+============ ======== ======== ======== ======== ========
+pass         1        2        3        4        5
+============ ======== ======== ======== ======== ========
+markers      19,602   3,516    2,443    106      0
+============ ======== ======== ======== ======== ========
+
+It took 2 h 23 min at eight threads, with a peak of 24.4 GB. The first pass took 46 minutes and the
+second about 70. The routed database has 681,552 um of wire and 532,641 vias and no marker.
+top-route-03 had ended with 31 markers: shorts of chain bus wires with the tiles' M6 supply pins.
+Nothing in the grid or the abstract changed between the two runs. The cause of those shorts was
+therefore not found; this route, on another placement of the top's cells, simply did not make them.
+
+The final database is again taken straight from the detailed route (``DB_BEFORE_FINAL``); no ECO ran.
+The flow's final report, with ``scan_en`` and ``test_mode`` free, gives a mean clock arrival of
+615.1 ps at SS and 416.1 ps at FF. Its worst setup, -61.7 ps, is ``rst_n`` or ``test_mode`` to a
+register, a bound that only the flow has. Its worst hold is -28.8 ps at FF. It counts 5 pins over
+the 320 ps slew limit at SS, worst 343.9 ps, against 35 in top-route-03. Sign-off's figures are in
+the sign-off record.

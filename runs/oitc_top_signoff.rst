@@ -83,3 +83,40 @@ The DRC deck ran on the 232 windows that sign-off draws, not on all 1,160. The b
 boxes with no layout. The ASAP7 kit has no LVS deck, so LVS traced metal to the cells' pins and
 extracted no device. Timing at the tiles uses their Liberty views, and flat timing is in its own
 record.
+
+Second whole run (top-signoff-02)
+---------------------------------
+
+``signoff run signoff/oitc_top.toml --out build/signoff/oitc_top -j 8 --record`` ran on
+``13_final.odb`` and ``oitc_top.gds`` of top-route-04, the top's tree of top-cts-09 (see the clock
+tree and routing records), with the routed tile of tile-rebuild-01. These results were read from
+its console output while its DRC deck was still running; the session ended before that check and
+the verdict line, so DRC on this layout is not judged here, and the figures were not recorded
+into ``runs/signoff.csv``.
+
+============ ================================================== ==========================================
+check        top-signoff-02                                     top-signoff-01
+============ ================================================== ==========================================
+slack        setup -21.6 ps at SS (106 endpoints, TNS -0.71     setup -52.3 ps (257), hold -38.2 ps
+             ns), worst ``flush_ready`` to ``flush_data[180]``; (1,243), removal -73.5 ps at SS
+             hold -28.8 ps at FF (98), -12.0 at SS (2), -15.3
+             at TT (10), worst BIST scan inputs; removal -16.6
+             ps at FF and -10.3 ps at TT in shift, ``rst_n`` to
+             group 4's reset synchronizer
+clocks       clock-pin slew 67.1 ps at TT on 14 of 7,807 pins;  162.8 ps at TT on 152 pins
+             two port registers 50.5 ps from the mean at SS
+             (at most 45.5), group 6's reset synchronizer
+electrical   5 pins over 320 ps at SS, worst 343.9 ps           35 pins, worst 464 ps
+routing      passes: no router marker                           33 markers, 9 shorts
+lvs          passes                                             one short
+============ ================================================== ==========================================
+
+These checks passed: lock, size, design, structure, placement, grid, crossings, equiv, macros, bench,
+parasitics, corners, coverage, power, gatesim, ir, exceptions, constrained, sdc, rtl and mutants.
+The rows of ``signoff/pending`` for routing and LVS are removed, and those for slack, clocks,
+electrical and the bank lead carry the new figures. No bank input is among the hold misses now, and
+neither the flush FIFO nor the tiles' fragment inputs are either.
+
+Not run on this layout: the end of the DRC deck, flat timing, the scan shift simulation of the top,
+the IR report per tile instance and new IR maps. The IR maps in ``doc/images`` are still those of
+top-signoff-01.

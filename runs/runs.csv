@@ -49,3 +49,13 @@ top-eco-03,oitc_top,ECO (stopped),SS+FF extracted,-62.0,-11666.7,-13.2,,,,,0.0,"
 top-signoff-01,oitc_top,sign-off,SS/TT/FF extracted,-52.3,-5102.0,-38.2,,33,5232,31940,0.0,"whole run on top-route-03 and the routed tile, --record; SIGNOFF FAIL; open: structure, slack, clocks, electrical, routing, lvs; 179.4 mW; IR 1.10% VDD, 0.89% VSS; record oitc_top_signoff.rst"
 own-flat-routed-01,oitc_top,flat timing,SS/FF sign-off SPEF,-58.0,-9955.9,-48.3,,,,,,"make flat-timing on top-signoff-01 and tile-signoff-03, every mode; hold -38.2 ps at FF in func; record own_checks_timing_ir.rst"
 top-cts-06,oitc_top,clock tree,SS+FF placement RC,-16.2,-1518.3,-1.9,,,,,0.0,"top-place-05 with the bank lead tuned at FF (CTS_BANK_CORNER = fast); banks 62.0 to 65.7 ps ahead at FF, 109.6 to 113.8 at SS; 1344 hold endpoints, 309 hold buffers; scratch build, not routed"
+tile-rebuild-01,oitc_tile,rebuilt to GDS,SS setup / FF hold; extracted,2.6,0.0,3.6,,0,2876,22124,1.6,"make tile-views tile-gds from an empty build folder on the flow of commit 9fea67a; 12 router passes to 3 markers, ECO route to 0; final report equal to tile-eco-02"
+tile-signoff-05,oitc_tile,sign-off,func and shift; SS TT FF; extracted,2.6,0.0,3.6,,0,2876,22124,1.6,"whole run on tile-rebuild-01, -j 4 --record; SIGNOFF PASS oitc_tile; every recorded figure equal to tile-signoff-04"
+top-place-06,oitc_top,placed,SS ideal clock,0.3,0.0,,,,,30148,0.0,"make top-final from an empty build folder on the routed tile's views of tile-rebuild-01; same as top-place-05"
+top-cts-07,oitc_top,clock tree,SS+FF placement RC,0.4,0.0,5.7,,,,,0.0,"scratch build on the placed tile's views: late flush registers, far sinks buffered, 10 ps hold margin, shift-mode hold and removal after the tree; every mode met at both corners in separate sessions; worst clock pin slew 56 ps at SS"
+top-cts-08,oitc_top,clock tree,SS+FF placement RC,2.5,0.0,4.4,,,,,0.0,"top-place-06 with the flow of commit 5aec622; 129 far-sink buffers; 1005 hold buffers"
+top-grt-04,oitc_top,global route,SS+FF global-route RC,-46.6,-7012.6,-50.5,520,,,,0.0,"top-cts-08; every setup miss a flow-only bound from test_mode or rst_n; hold -50.5 ps between a group's threshold registers, one behind a far-sink buffer 160 ps later; route stopped in its first pass"
+top-cts-09,oitc_top,clock tree,SS+FF placement RC,3.2,0.0,4.4,,,,,0.0,"top-place-06 with the flow of commit b986628; 76 far sinks moved to a nearer tap leaf, 108 buffered; 1019 hold buffers; shift removal -28.7 to +2.2 ps with 4 buffers; banks 62.0 to 65.7 ps ahead at FF"
+top-grt-05,oitc_top,global route,SS+FF global-route RC,-88.1,,-42.1,708,,,,0.0,"top-cts-09; every setup miss a flow-only bound from test_mode or rst_n, flush_ready +2.9 ps; hold -42.1 ps on one path, -17.8 ps next"
+top-route-04,oitc_top,detailed route,,,,,,0,,,0.0,"top-grt-05; 5 passes in 2 h 23 min at 8 threads, peak 24.4 GB: 19602, 3516, 2443, 106, 0 markers; 681552 um of wire, 532641 vias; final database straight from the route, no ECO"
+top-signoff-02,oitc_top,sign-off,SS/TT/FF extracted,-21.6,-705.7,-28.8,,0,,,0.0,"whole run on top-route-04 and tile-rebuild-01, -j 8 --record, read before its DRC deck ended (stopped with the session, no verdict, nothing recorded); open: slack, clocks (14 pins 67.1 ps at TT, 2 port registers 50.5 ps from the mean), electrical (5 pins, 343.9 ps); routing and LVS pass; record oitc_top_signoff.rst"

@@ -11,7 +11,7 @@ accepted a cycle.
 
 ![routed top level](doc/images/oitc_top_routed.png)
 
-The west end of the routed top (run top-route-03): the control region, then
+The west end of the routed top (run top-route-04): the control region, then
 groups 0 and 1, each a bank (blue-grey), the tile with its own placed cells
 (orange) and a second bank, with the top's cells in green, its M6 wires in
 blue and its M7 wires in magenta. Each group's chain bus crosses its tile in
@@ -19,28 +19,35 @@ the three reserved M6 bands. The picture is drawn by `scripts/layout_image.py`
 from the final databases of both levels.
 
 The design is **not signed off**. The tile passes every sign-off check
-(`SIGNOFF PASS oitc_tile`, run tile-signoff-03). The top is routed, has a GDS
-and has had its first whole sign-off run (top-signoff-01, `SIGNOFF FAIL`),
-which leaves six checks open: setup misses by 52 ps at SS and hold by 38 ps
-at FF, the clock slew limit is broken on 152 clock pins at TT and the data
-slew limit on 35 pins at SS, and 9 router shorts between the chain buses and
-the tiles' M6 supply pins break routing and LVS. The RTL is frozen at commit `8d51460`.
+(`SIGNOFF PASS oitc_tile`, run tile-signoff-03), and a rebuild from an empty
+build folder repeated every figure (tile-signoff-05). The top is routed with no
+router marker (top-route-04, flow of commit `b986628`). Its second whole
+sign-off run (top-signoff-02) passes routing and LVS. Three checks stay open:
+- slack: setup misses by 21.6 ps at SS on 106 endpoints, hold by 28.8 ps at FF
+  on 98, and removal in shift by 16.6 ps at FF;
+- clocks: 14 clock pins exceed the TT slew limit, and two port registers stand
+  too far from the mean arrival;
+- electrical: 5 pins exceed the slew limit at SS.
+
+No ECO ran on the routed top. The RTL is frozen at commit `8d51460`.
 
 ## Targets and results
 
 The tile's figures come from tile-signoff-03, the whole sign-off run of the
 tile on the RTL and scripts of commit `7d68582`, which tile-signoff-04
 repeated with the same figures and verdict on commit `8d51460`. The top's
-figures come from top-signoff-01 on the RTL of commit `8d51460` and the flow
-of commit `f1d5129`, with the routed tile's views. The function figures are
+figures come from top-signoff-02 on the RTL of commit `8d51460` and the flow
+of commit `b986628`, with the routed tile's views of tile-rebuild-01; where a
+row names top-signoff-01, that is the first whole run, on the flow of commit
+`f1d5129`. The function figures are
 those of the same run. Each run is a row of `runs/runs.csv`, and the recorded
 sign-off figures are in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +2.6 ps at SS, hold +3.6 ps at FF | tile-signoff-03 |
-| core clock, top | the same, and 2.5 ns on the fabric clock | setup -52.3 ps at SS (257 endpoints, 256 of them from `flush_ready`), hold -38.2 ps at FF (1,243 endpoints), removal -73.5 ps in shift (open) | top-signoff-01 |
-| banks ahead of the tile registers | 60 to 80 ps (design review R8) | 50.9 to 76.4 ps at SS, 30.9 to 44.2 ps at FF, and 1,078 bank inputs miss hold at FF (open); tuned at FF in the flow of the next commit, 62.0 to 65.7 ps at FF, not yet routed | top-cts-05, top-signoff-01, top-cts-06 |
+| core clock, top | the same, and 2.5 ns on the fabric clock | setup -21.6 ps at SS (106 endpoints, worst from `flush_ready`), hold -28.8 ps at FF (98 endpoints), removal -16.6 ps at FF in shift (open); in top-signoff-01 -52.3, -38.2 (1,243 endpoints) and -73.5 ps | top-signoff-02 |
+| banks ahead of the tile registers | 60 to 80 ps (design review R8) | tuned at FF: 62.0 to 65.7 ps at FF, 109.6 to 113.8 ps at SS (open at SS); no bank input is among the hold misses of top-signoff-02 | top-cts-09, top-signoff-02 |
 | throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-01 |
 | tile size | about 22,000 cells | 16,760 synthesized, 22,124 placed with the tree and 3,316 hold buffers | tile-signoff-03 |
 | top's own size | about 13,000 cells (the plan's 18,000) | 29,291 synthesized, 31,940 placed (open) | top-signoff-01 |
@@ -51,7 +58,7 @@ sign-off figures are in `runs/signoff.csv`.
 | port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; port registers within 38.7 ps of the mean arrival at SS (45.5 ps allowed) | top-signoff-01 |
 | static IR drop | 3% of 0.7 V at 1.25 times the virus power per rail (tile 0.6%, top 1.8% at the virus power) | tile 0.41% (2.89 mV); top 1.10% (7.71 mV) on VDD and 0.89% on VSS; every tile instance with the tile's own drop at least 11.4 mV inside 21 mV | tile-signoff-03, top-signoff-01, `make ir-report` |
 | power, virus workload | | tile 6.98 mW, top 179.4 mW at TT | tile-signoff-03, top-signoff-01 |
-| DRC and LVS | no class of error beyond a stock block's | tile clean; top DRC clean on its 232 windows, LVS one short (open) | tile-signoff-03, top-signoff-01 |
+| DRC and LVS | no class of error beyond a stock block's | tile clean; top LVS clean and 0 router markers; top DRC clean on its 232 windows in top-signoff-01 | tile-signoff-05, top-signoff-02, top-signoff-01 |
 | coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | top-signoff-01 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 | top-signoff-01 |
 | scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on the routed tile; top: all 37 chains on the routed top with the routed tile's netlist | `make scan-shift` |
@@ -70,25 +77,26 @@ Closed:
 - the tile: clock tree, routing, ECO, GDS, the hand-off views (LEF abstract,
   Liberty at slow, typical and fast, netlist, SPEF, SDC and pin order) and a
   whole sign-off run that passes in both modes;
-- the top's floorplan, clock trunk and a first routed GDS, and its checks of
-  function, equivalence, crossings, placement, macros, grid, power, IR drop,
-  DRC, parasitics and constraints;
+- the top's floorplan, clock trunk, a routed GDS with no router marker
+  (top-route-04), and its checks of function, equivalence, crossings,
+  placement, macros, grid, power, IR drop, routing, LVS, parasitics and
+  constraints (top-signoff-02), and DRC on its 232 windows (top-signoff-01);
 - the project's own scan shift simulation, four-state reset simulation,
   reserved-track check, flat timing script and IR report, each seen to fail
   on a bad input.
 
 Open, each listed in `signoff/pending`:
-- the top's timing: `flush_ready` reaches the flush output register about
-  40 ps late at SS, the banks lead their tiles by too little at FF (R8; the
-  tree now tunes that lead at FF, which has been run only to the clock tree,
-  top-cts-06), the
-  clock slew limit is broken on 152 clock pins at TT, and the reset
-  synchronizers miss removal in shift mode;
-- the top's ECO: three attempts on the routed database failed (a crash in
-  buffer removal, a global-route error in rebuffering, and a detailed route
+- the top's timing (top-signoff-02, no ECO): setup on `flush_ready` to the
+  flush output register, hold on BIST scan inputs at FF, and removal at the
+  reset synchronizers in shift mode;
+- the top's clocks: the TT clock slew limit on 14 pins, and two reset
+  synchronizers 50.5 ps from the mean arrival at SS;
+- 5 pins over the data slew limit at SS;
+- the banks' lead at SS, which tuning at FF leaves at about 110 ps;
+- the top's ECO: three attempts on an earlier routed database failed (a crash
+  in buffer removal, a global-route error in rebuffering, and a detailed route
   that did not converge), so the final database is the route's own;
-- the router's 9 shorts between chain bus wires and the tiles' M6 supply
-  pins, which also fail LVS;
+- flat timing, which has not been run again on top-signoff-02;
 - the tile's aspect ratio and its routed utilization, and the top's cell
   count against its estimate.
 
