@@ -114,8 +114,9 @@ lvs          passes                                             one short
 These checks passed: lock, size, design, structure, placement, grid, crossings, equiv, macros, bench,
 parasitics, corners, coverage, power, gatesim, ir, exceptions, constrained, sdc, rtl and mutants.
 The rows of ``signoff/pending`` for routing and LVS are removed, and those for slack, clocks,
-electrical and the bank lead carry the new figures. No bank input is among the hold misses now, and
-neither the flush FIFO nor the tiles' fragment inputs are either.
+electrical and the bank lead carry the new figures. The hold report at FF in func lists its worst
+paths only, which end at BIST, bank-mux and register-file scan inputs. The full list of 98 endpoints
+was not read, so whether any bank input is among them is not known.
 
 Not run on this layout: the end of the DRC deck, flat timing, the scan shift simulation of the top,
 the IR report per tile instance and new IR maps. The IR maps in ``doc/images`` are still those of

@@ -47,7 +47,7 @@ sign-off figures are in `runs/signoff.csv`.
 |---|---|---|---|
 | core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +2.6 ps at SS, hold +3.6 ps at FF | tile-signoff-03 |
 | core clock, top | the same, and 2.5 ns on the fabric clock | setup -21.6 ps at SS (106 endpoints, worst from `flush_ready`), hold -28.8 ps at FF (98 endpoints), removal -16.6 ps at FF in shift (open); in top-signoff-01 -52.3, -38.2 (1,243 endpoints) and -73.5 ps | top-signoff-02 |
-| banks ahead of the tile registers | 60 to 80 ps (design review R8) | tuned at FF: 62.0 to 65.7 ps at FF, 109.6 to 113.8 ps at SS (open at SS); no bank input is among the hold misses of top-signoff-02 | top-cts-09, top-signoff-02 |
+| banks ahead of the tile registers | 60 to 80 ps (design review R8) | tuned at FF: 62.0 to 65.7 ps at FF, 109.6 to 113.8 ps at SS (open at SS) | top-cts-09 |
 | throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-01 |
 | tile size | about 22,000 cells | 16,760 synthesized, 22,124 placed with the tree and 3,316 hold buffers | tile-signoff-03 |
 | top's own size | about 13,000 cells (the plan's 18,000) | 29,291 synthesized, 31,940 placed (open) | top-signoff-01 |
