@@ -48,7 +48,11 @@ CTS_SCRIPT ?= flow/common/cts.tcl
 $(eval $(call stamp,cts,$(CTS_SCRIPT) $(CTS_POST_SCRIPT) $(CTS_POST_SDC) flow/common/open_corners.tcl $(SDC_FILES),CTS_% PLACE_VT))
 $(eval $(call stamp,grt,flow/common/global_route.tcl flow/common/open_corners.tcl $(SDC_FILES),ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_GLOBAL_ARGS ROUTE_%_MARGIN_PS CTS_%_MARGIN_PS PLACE_VT GRID_RESERVED_M6))
 $(eval $(call stamp,route,flow/common/detail_route.tcl flow/common/open.tcl,ROUTE_FILL_CELLS ROUTE_END_ITERATION))
-$(eval $(call stamp,eco,flow/common/eco.tcl flow/common/open_corners.tcl $(SDC_FILES),ECO_% ROUTE_FILL_CELLS ROUTE_END_ITERATION PLACE_VT))
+# a level may repair in sessions of its own ahead of the ECO (LEVEL_ECO_INPUT) and end it with a script
+# of its own (LEVEL_ECO_SCRIPT)
+LEVEL_ECO_SCRIPT ?= flow/common/eco.tcl
+LEVEL_ECO_INPUT ?= $(B)/11_route.odb
+$(eval $(call stamp,eco,$(LEVEL_ECO_SCRIPT) flow/common/open_corners.tcl $(SDC_FILES),ECO_% ROUTE_FILL_CELLS ROUTE_END_ITERATION PLACE_VT))
 $(eval $(call stamp,final,flow/common/final.tcl flow/common/final_report.tcl flow/common/open.tcl flow/common/open_corners.tcl $(SDC_FILES),FINAL_%))
 $(eval $(call stamp,gds,flow/common/gds.py,GDS_%))
 $(eval $(call stamp,views,flow/common/views.tcl flow/common/abstract.py flow/common/pin_order.py flow/common/open.tcl $(SDC_FILES),VIEWS_%))
@@ -94,8 +98,8 @@ $(B)/11_route.odb: $(B)/10_grt.odb $(B)/stamps/route
 	$(call openroad,route,flow/common/detail_route.tcl,$<,$@)
 
 # last timing repairs on the routed database, on its own extraction
-$(B)/12_eco.odb: $(B)/11_route.odb $(B)/stamps/eco $(FAST_LIBS)
-	$(call openroad,eco,flow/common/eco.tcl,$<,$@)
+$(B)/12_eco.odb: $(LEVEL_ECO_INPUT) $(B)/stamps/eco $(FAST_LIBS)
+	$(call openroad,eco,$(LEVEL_ECO_SCRIPT),$<,$@)
 
 # a level may take its final database straight from the detailed route (DB_BEFORE_FINAL)
 DB_BEFORE_FINAL ?= $(B)/12_eco.odb

@@ -132,18 +132,31 @@ export ROUTE_FILL_CELLS = $(foreach vt,L R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP
 # The detailed router's first pass takes about 35 minutes and 18 GB here.
 export ROUTE_END_ITERATION = 40
 
-# The final database comes straight from the detailed route. The ECO below repaired setup and hold on
-# the routed top (-65.9 to -62.0 ps and -38.2 to -13.2 ps), but its detailed route, which keeps the
-# untouched wires, stood at 470,704 markers a fifth of the way through its first pass (top-eco-03),
-# and was stopped.
-DB_BEFORE_FINAL = $(B)/11_route.odb
-
-# ECO on the routed database, timed on its own extraction. Only the nets of new, resized or moved
-# cells and those with router markers are routed again: a whole new detailed route of the top is
-# the flow's longest step.
-export ECO_SETUP_MARGIN_PS = 0
-export ECO_HOLD_MARGIN_PS = 5
-export ECO_REROUTE_ALL = 0
+# ECO on the routed database (top-eco-04 onwards). The shared ECO repaired with the flow's constraints,
+# in which scan_en and the resets' max_delay bounds make false setup misses, and its detailed route,
+# which keeps the untouched wires, stood at 470,704 markers a fifth of the way through its first pass
+# (top-eco-03). The top therefore repairs in two sessions of its own with sign-off's functional and
+# shift constraints (flow/oitc_top/eco_func.tcl, eco_shift.tcl), and its last session routes every
+# signal net again on the kept guides (flow/oitc_top/eco_route.tcl), as the tile's ECO does.
+LEVEL_ECO_INPUT = $(B)/12_eco_shift.odb
+LEVEL_ECO_SCRIPT = flow/oitc_top/eco_route.tcl
+export ECO_FUNC_SDC = sdc/oitc_top_func.sdc
+export ECO_SHIFT_SDC = sdc/oitc_top_shift.sdc
+# Sign-off's clock-pin slew limit is 60 ps at TT. The slowest clock pin read 77.7 ps at SS on the
+# extraction of top-route-04 and 67.1 ps at TT in sign-off, so SS reads about 1.16 times TT: 58 ps at
+# SS leaves about 10 ps at TT.
+export ECO_CLOCK_SLEW_PS = 58
+export ECO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+# Sinks that stay over once their driver is the largest buffer get a buffer beside them, one for at
+# most eight sinks.
+export ECO_CLOCK_SINK_BUFFER = BUFx6f_ASAP7_75t_L
+export ECO_CLOCK_SINK_GROUP = 8
+export ECO_SLEW_MARGIN_PCT = 10
+export ECO_CAP_MARGIN_PCT = 10
+# Margins for the new route of every net, which moves each wire a little.
+export ECO_SETUP_MARGIN_PS = 10
+export ECO_HOLD_MARGIN_PS = 8
+export ECO_SHIFT_HOLD_MARGIN_PS = 12
 # At the clock tree, setup repair spent 2,100 iterations on the flush output register's enable
 # without gain, so the ECO's repair is bounded. On the routed top its buffer removal crashed (signal
 # 11 in Resizer::stitchTrees) and its rebuffering stopped on a net whose global route misses a pin

@@ -24,3 +24,19 @@ $(B)/10_grt.odb: private GRID_RESERVED_M6 =
 
 # the top's GDS takes the tile's
 $(B)/$(DESIGN).gds: $(MACRO_GDS)
+
+# The top's ECO repairs in two sessions of its own, in sign-off's functional and shift modes, ahead
+# of the shared ECO stage, which then routes every signal net again (LEVEL_ECO_SCRIPT).
+ECO_REPAIR_VARS = ECO_% ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_GLOBAL_ARGS PLACE_VT
+$(eval $(call stamp,eco_func,flow/oitc_top/eco_func.tcl flow/common/open_corners.tcl $(SDC_FILES) $(ECO_FUNC_SDC),$(ECO_REPAIR_VARS)))
+$(eval $(call stamp,eco_shift,flow/oitc_top/eco_shift.tcl flow/common/open_corners.tcl $(SDC_FILES) $(ECO_SHIFT_SDC),$(ECO_REPAIR_VARS)))
+
+$(B)/12_eco_func.odb: $(B)/11_route.odb $(B)/stamps/eco_func $(FAST_LIBS) $(MACRO_LIBS_FAST)
+	$(call openroad,eco_func,flow/oitc_top/eco_func.tcl,$<,$@)
+
+$(B)/12_eco_shift.odb: $(B)/12_eco_func.odb $(B)/stamps/eco_shift
+	$(call openroad,eco_shift,flow/oitc_top/eco_shift.tcl,$<,$@)
+
+.PHONY: eco-func eco-shift
+eco-func: $(B)/12_eco_func.odb
+eco-shift: $(B)/12_eco_shift.odb

@@ -1,0 +1,63 @@
+# Top ECO, second session: hold and removal in shift mode, after the functional repairs.
+# In shift mode sign-off times rst_n and hresetn through the synchronizers' test bypass, with a
+# removal check, which the functional constraints leave out. The tree's own shift repair (at the
+# clock tree, on placement estimates, with no margin) left removal at -16.6 ps at FF after routing
+# (top-signoff-02). The first session's extraction is read again: the nets of cells that it added or
+# moved have no wires yet, so those nets count without wire load, and the margin allows for that.
+source flow/common/open_corners.tcl
+set block [ord::get_db_block]
+set reports $::env(B)/reports
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(B)/eco_func_extracted.spef
+}
+set clock_tree_built 1
+read_sdc $::env(ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 -digits 1 -format end \
+    > $reports/eco_shift_before_$corner.txt
+}
+puts "eco_shift: before"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN_PS) -setup_margin 0
+
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_route -end_incremental {*}[lsearch -all -inline $::env(ROUTE_GLOBAL_ARGS) -allow_congestion]
+puts "eco_shift: $changed new or resized cells"
+
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 -digits 1 -format end \
+    > $reports/eco_shift_$corner.txt
+}
+puts "eco_shift: after"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+write_db $::env(OUT_DB)
