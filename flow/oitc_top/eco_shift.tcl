@@ -22,6 +22,16 @@ puts "eco_shift: before"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# Only the resets' removal is repaired here. Every other hold check is also in the functional mode,
+# whose session repaired hold with setup in view; repaired here, a data path's hold is weighed only
+# against shift's 10 ns period. In top-eco-04 this session, repairing every endpoint to its margin,
+# put a 39 ps hold buffer on flush_ready, the functional mode's worst setup path, and setup there fell
+# from -21.6 to -41.2 ps (top-signoff-03). These two lines narrow this session's repair only; they
+# are not constraints of the design, and sign-off reads the shift mode's own.
+set_false_path -hold -from [all_registers]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(rst_n|hresetn)$}]
+set_false_path -hold -from [get_ports $data_inputs]
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
