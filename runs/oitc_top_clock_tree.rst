@@ -207,3 +207,14 @@ setup miss on the global route is a bound that only the flow has: ``test_mode`` 
 register within one period, ignoring clock latency. Sign-off holds both of those constant. The
 flush paths have +2.9 ps at SS. The global route overflows on 708 edges, against 520 for
 top-cts-08, and the detailed router is left to clear them.
+
+Changes by the ECO (top-eco-04)
+-------------------------------
+
+The ECO's functional session changed the tree in two places only, for clock-pin slew (see the
+routing record): the leaf drivers of group 0's and group 2's tap leaves went from BUFx12f to
+BUFx16f, and 33 sinks that stayed over 58 ps at SS got five BUFx6f beside them. Sign-off then read
+no clock pin over the TT slew limit (top-signoff-03). The banks' lead and the far-sink buffers were
+not changed, and the lead was not measured again. The far-sink buffer ``clk_sink_96`` is fed from a
+leaf driver 59 um away and takes 50 ps at SS, so group 6's reset synchronizer, behind it, arrives
+50.0 ps after the mean of the port registers.

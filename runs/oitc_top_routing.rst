@@ -168,3 +168,73 @@ The flow's final report, with ``scan_en`` and ``test_mode`` free, gives a mean c
 register, a bound that only the flow has. Its worst hold is -28.8 ps at FF. It counts 5 pins over
 the 320 ps slew limit at SS, worst 343.9 ps, against 35 in top-route-03. Sign-off's figures are in
 the sign-off record.
+
+ECO on the routed top (top-eco-04)
+----------------------------------
+
+The top's ECO now runs in three sessions of its own, read by the shared ECO stage through
+``LEVEL_ECO_INPUT`` and ``LEVEL_ECO_SCRIPT`` (see ``flow/oitc_top/settings.mk``); the tile's ECO and
+its stamps are unchanged. The shared ECO had repaired with the flow's constraints, in which
+``scan_en`` and the resets' max_delay bounds make setup misses that sign-off never times, and had kept
+the untouched wires, which the detailed router could not clear (top-eco-03).
+
+``flow/oitc_top/eco_func.tcl`` reads top-route-04 (commit ``b986628``), extracts it, and reads
+sign-off's functional constraints at SS and FF. On that extraction the figures equal
+top-signoff-02's: setup -21.8 ps (TNS -719 ps), hold -28.8 ps. It then repairs, with the global
+router following every change:
+
+======================================== ===================================================== =================
+step                                     change                                                slack after
+======================================== ===================================================== =================
+clock-pin slew over 58 ps at SS          two leaf drivers BUFx12f to BUFx16f (group 0 and 2's  setup -21.8 ps
+                                         tap leaves); 33 sinks still over get five BUFx6f
+                                         beside them, at most eight sinks each
+repair_design, 10% slew and cap margin   13 buffers on 13 nets                                 setup -21.8, hold
+                                                                                               -29.4 ps
+setup, 10 ps margin, sizing only         74 cells resized (34 up, 40 to a faster threshold),   setup +1.0 ps
+                                         46 pin swaps; 10 ps was not reached
+hold, 8 ps margin                        334 hold buffers                                      setup +2.6, hold
+                                                                                               +8.0 ps
+======================================== ===================================================== =================
+
+408 cells were new or resized; with the others locked, legalizing them moved 15 cells, by at most
+17.4 um. ``flow/oitc_top/eco_shift.tcl`` then reads sign-off's shift constraints on the first
+session's extraction, where removal at group 4's reset synchronizer was -15.9 ps, and adds 117 hold
+buffers for a 12 ps margin. The new nets count without wire there, which the margin allows for.
+
+``flow/oitc_top/eco_route.tcl`` destroys every signal wire and routes again on the kept guides, with
+twelve threads.
+The route ran 32 passes in 2 h 36 min, with a peak of 26.3 GB:
+
+============ ======== ======== ======== ======== ======== ======== ========
+pass         1        2        3        4        5 and 6  7 to 31  32
+============ ======== ======== ======== ======== ======== ======== ========
+markers      19,314   3,605    2,429    88       13       1        0
+============ ======== ======== ======== ======== ======== ======== ========
+
+41,494 signal nets were routed again, into 681,602 um of wire and 533,680 vias, against 681,552 um
+and 532,641 vias in top-route-04. The final database now comes from this ECO (``DB_BEFORE_FINAL``
+is the shared default again). Its final report, with the flow's constraints, gives a worst hold of
+-12.2 ps at FF and a mean clock arrival of 618.1 ps at SS and 418.9 ps at FF. Sign-off's figures
+are in the sign-off record (top-signoff-03).
+
+What the ECO got wrong
+~~~~~~~~~~~~~~~~~~~~~~
+
+Setup on ``flush_ready`` to the flush output register read +2.6 ps at the end of the functional
+session, and -41.2 ps in sign-off. The path now starts with ``hold9089``, a BUFx2 of 39 ps right
+after the port. That buffer is not in the functional session's database and is in the shift
+session's (both databases were searched for it): the shift session repaired every hold endpoint to
+its 12 ps margin, and in shift mode a hold buffer is weighed only against the 10 ns shift period.
+The shift session is therefore narrowed to the paths from ``rst_n`` and ``hresetn`` (commit
+``824895c``); that version has not run yet.
+
+Two more limits of the ECO sessions were seen and are not solved:
+
+- Nets that the repair creates have no parasitics in the session (``EST-0027``, wire-load models
+  without a wire load), so new buffers are timed without their wires. Resizing keeps a net's
+  extracted parasitics (checked on ``place4797`` in a scratch session). Estimating placement
+  parasitics first and then reading the extraction stops ``insert_buffer`` with ``EST-0104``
+  (inconsistent parasitics state), so that mix is not a way out.
+- The new route of every net moves each wire; no other effect of it on slack was separated from the
+  hold buffer's.

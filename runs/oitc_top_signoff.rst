@@ -121,3 +121,39 @@ was not read, so whether any bank input is among them is not known.
 Not run on this layout: the end of the DRC deck, flat timing, the scan shift simulation of the top,
 the IR report per tile instance and new IR maps. The IR maps in ``doc/images`` are still those of
 top-signoff-01.
+
+Third whole run, after the ECO (top-signoff-03)
+-----------------------------------------------
+
+``signoff run signoff/oitc_top.toml --out build/signoff/oitc_top -j 8 --record`` ran every check on
+``13_final.odb`` and ``oitc_top.gds`` of top-eco-04 (flow of commit ``b0cce56``, see the routing
+record), with the routed tile of tile-rebuild-01, and ended in 55 minutes with ``SIGNOFF FAIL
+oitc_top``: 26 checks passed, slack and clocks are open, and electrical failed only because its
+pending row had nothing left to cover. That row is now removed. The figures were written to
+``runs/signoff.csv``.
+
+============ ================================================== ==========================================
+check        top-signoff-03 (after the ECO)                     top-signoff-02 (no ECO)
+============ ================================================== ==========================================
+slack        setup -41.2 ps at SS in func and mbist (261        setup -21.6 ps (106), hold -28.8 ps at FF
+             endpoints, TNS -4.61 ns), worst ``flush_ready`` to (98), removal -16.6 ps at FF in shift
+             ``flush_data[76]``, behind the shift session's
+             hold buffer ``hold9089``; hold -12.2 ps at FF in
+             func and shift on 1 endpoint, group 6's BIST
+             comparator (``all_ones`` to ``any_one``'s scan
+             input); removal passes
+clocks       clock-pin slew passes; one port register 50.0 ps   67.1 ps at TT on 14 pins; two port
+             from the mean at SS (at most 45.5), group 6's      registers 50.5 ps from the mean
+             reset synchronizer
+electrical   passes (no pin over a limit)                       5 pins over 320 ps at SS
+drc          passes on 232 of the die's 1,160 windows; 241,507  not ended
+             markers in 16 rules that stock blocks break too
+             are not judged
+routing, lvs pass                                               pass
+============ ================================================== ==========================================
+
+These checks passed as well: lock, size, design, placement, structure, grid, crossings, equiv,
+coverage, bench, parasitics, corners, macros, power (180.1 mW at TT), gatesim, exceptions,
+constrained, sdc, ir, rtl, mutants, levels and goals. Antenna does not apply (the kit has no
+antenna rules). The ECO's shift session caused the setup loss (see the routing record), and its fix
+has not run.

@@ -64,6 +64,11 @@ unknown for exactly its length and then returns the pattern, inverted where expe
      - the same
      - pass, 37 chains
      - 219.4 s
+   * - ``build/oitc_top/13_final.odb`` of top-eco-04
+     - ``oitc_tile/13_final.odb`` of tile-rebuild-01
+     - the same
+     - pass, 37 chains
+     - 329.4 s (simulation 271.5 s)
 
 All but the first were checked from copies taken while the flow was running, so each is the database
 that stood in the flow's folder at that moment, except the last two, which are the databases of the

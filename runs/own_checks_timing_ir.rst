@@ -156,6 +156,29 @@ net's parasitics (``*D_NET *1``), the session failed as it should::
 
   FAIL load: 1 loaded drivers without parasitics and 0 partly annotated
 
+Routed runs after the second and third sign-off (own-flat-routed-02, own-flat-routed-03)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` ran again on the outputs of top-signoff-02 (top-route-04, no ECO; run
+own-flat-routed-02, ``FLAT_OUT=build/flat/route04``) and of top-signoff-03 (top-eco-04; run
+own-flat-routed-03), each with the tile's sign-off outputs of tile-signoff-05. Both failed on
+negative slack, as they should while the top misses; every session annotated every loaded driver.
+
+=================== ============================== ============================== ======================
+run                 setup at SS, func and mbist    hold at FF, every mode         hold at FF into / from
+                                                                                  the tiles
+=================== ============================== ============================== ======================
+own-flat-routed-01  -58.0 ps (TNS -9.96 ns)        -38.2 ps func, -48.3 ps shift  -23.7 / -22.1 ps
+own-flat-routed-02  -25.3 ps (TNS -1.15 ns)        -28.8 ps (TNS -3.67 ns)        -23.8 / +11.9 ps
+own-flat-routed-03  -45.3 ps (TNS -5.76 ns)        -12.2 ps (TNS -0.19 ns)        -4.7 / +11.1 ps
+=================== ============================== ============================== ======================
+
+At SS, hold is +17.3 ps in own-flat-routed-03 (-12.0 ps in own-flat-routed-02) and into the tiles
+setup is -7.7 ps. Flat setup at SS is 4.1 ps worse than sign-off's at the top (-41.2 ps), and flat
+hold at FF equals it (-12.2 ps): after the ECO, no path into or out of a tile is worse flat than
+the top's own worst. Hold into the tiles at FF is still 4.7 ps short, a miss that sign-off at the
+top, which reads the tiles' views, does not show.
+
 Reserved M6 bands
 -----------------
 
@@ -230,10 +253,19 @@ Each bad input failed with exit status 1:
    * - ``group[3].u_tile`` set to 0.685 V in the top's VDD file
      - ``over the limit: VDD group[3].u_tile: 25.25 mV at 1.25 times the virus power``
 
+Run on top-signoff-03
+~~~~~~~~~~~~~~~~~~~~~
+
+``make ir-report`` on the ir folders of top-signoff-03 and the tile's sign-off passed. At the virus
+power the top's worst drop is 7.21 mV (1.03%) on VDD and 6.17 mV (0.88%) on VSS, inside its 12.6 mV
+share, and the tile's 2.23 and 2.89 mV. Each tile instance, the top's drop at its pins plus the
+tile's own, scaled by 1.25, is at most 9.60 mV (group 2, VSS) against 21 mV, a margin of at least
+11.40 mV. Its two maps are now ``doc/images/oitc_top_ir_vdd.png`` and ``oitc_top_ir_vss.png``.
+
 Not checked
 -----------
 
-- Every check on sign-off's outputs, which do not exist yet. Only the M6 check has seen a routed tile of the
+- Every check on sign-off's outputs, which did not exist when this list was written. Only the M6 check has seen a routed tile of the
   flow, before fill.
 - Flat timing with parasitics at the top, and so the joining of boundary nets across the two SPEF files.
 - Which node of a tile's supply pins the solver reports as the instance's voltage. The report takes the

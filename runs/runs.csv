@@ -59,3 +59,7 @@ top-cts-09,oitc_top,clock tree,SS+FF placement RC,3.2,0.0,4.4,,,,,0.0,"top-place
 top-grt-05,oitc_top,global route,SS+FF global-route RC,-88.1,,-42.1,708,,,,0.0,"top-cts-09; every setup miss a flow-only bound from test_mode or rst_n, flush_ready +2.9 ps; hold -42.1 ps on one path, -17.8 ps next"
 top-route-04,oitc_top,detailed route,,,,,,0,,,0.0,"top-grt-05; 5 passes in 2 h 23 min at 8 threads, peak 24.4 GB: 19602, 3516, 2443, 106, 0 markers; 681552 um of wire, 532641 vias; final database straight from the route, no ECO"
 top-signoff-02,oitc_top,sign-off,SS/TT/FF extracted,-21.6,-705.7,-28.8,,0,,,0.0,"whole run on top-route-04 and tile-rebuild-01, -j 8 --record, read before its DRC deck ended (stopped with the session, no verdict, nothing recorded); open: slack, clocks (14 pins 67.1 ps at TT, 2 port registers 50.5 ps from the mean), electrical (5 pins, 343.9 ps); routing and LVS pass; record oitc_top_signoff.rst"
+top-eco-04,oitc_top,ECO,SS+FF extracted,2.6,0.0,8.0,,0,,,0.0,"top-route-04 with the flow of commit b0cce56: func session on sign-off's func SDC (2 clock leaf drivers up, 5 clock sink buffers, 13 slew buffers, 74 resized, 334 hold buffers; setup -21.8 to +2.6 ps, hold -28.8 to +8.0 ps on the route's extraction), shift session 117 hold buffers (removal -15.9 to +12.0 ps), then every signal net routed again: 32 passes in 2 h 36 min at 12 threads, peak 26.3 GB, 0 markers; 681602 um, 533680 vias"
+top-signoff-03,oitc_top,sign-off,SS/TT/FF extracted,-41.2,-4612.0,-12.2,,0,,,0.0,"whole run on top-eco-04 and tile-rebuild-01, -j 8 --record, 55 min: SIGNOFF FAIL (26 passed; electrical failed only on its stale pending row; open slack and clocks); setup lost to a shift-session hold buffer on flush_ready; hold 1 endpoint; clocks: 1 port register 50.0 ps from the mean; DRC passes on 232 windows; record oitc_top_signoff.rst"
+own-flat-routed-02,oitc_top,flat timing,SS/FF sign-off SPEF,-25.3,-1152.9,-28.8,,,,,,"make flat-timing FLAT_OUT=build/flat/route04 on top-signoff-02 and tile-signoff-05, every mode; into the tiles -23.8 ps hold at FF; record own_checks_timing_ir.rst"
+own-flat-routed-03,oitc_top,flat timing,SS/FF sign-off SPEF,-45.3,-5758.2,-12.2,,,,,,"make flat-timing on top-signoff-03 and tile-signoff-05, every mode; into the tiles -4.7 ps hold at FF and -7.7 ps setup at SS; record own_checks_timing_ir.rst"
