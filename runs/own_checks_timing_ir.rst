@@ -262,8 +262,8 @@ share, and the tile's 2.23 and 2.89 mV. Each tile instance, the top's drop at it
 tile's own, scaled by 1.25, is at most 9.60 mV (group 2, VSS) against 21 mV, a margin of at least
 11.40 mV. Its two maps are now ``doc/images/oitc_top_ir_vdd.png`` and ``oitc_top_ir_vss.png``.
 
-Not checked
------------
+Not checked at the first writing of this record
+-----------------------------------------------
 
 - Every check on sign-off's outputs, which did not exist when this list was written. Only the M6 check has seen a routed tile of the
   flow, before fill.

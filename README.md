@@ -64,7 +64,7 @@ sign-off figures are in `runs/signoff.csv`.
 | port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; 313 of 314 port registers within 45.5 ps of the mean arrival at SS, group 6's reset synchronizer at 50.0 ps (open) | top-signoff-03 |
 | static IR drop | 3% of 0.7 V at 1.25 times the virus power per rail (tile 0.6%, top 1.8% at the virus power) | tile 0.41% (2.89 mV); top 1.03% (7.21 mV) on VDD and 0.88% (6.17 mV) on VSS; every tile instance with the tile's own drop at least 11.4 mV inside 21 mV at 1.25 times the virus power | tile-signoff-03, top-signoff-03, `make ir-report` |
 | power, virus workload | | tile 6.98 mW, top 180.1 mW at TT | tile-signoff-03, top-signoff-03 |
-| DRC and LVS | no class of error beyond a stock block's | tile clean; top clean on the 232 windows that the deck ran, LVS clean, 0 router markers | tile-signoff-05, top-signoff-03 |
+| DRC and LVS | no class of error beyond a stock block's | tile clean; top clean on the 232 of its 1,160 windows that the deck ran (sign-off draws them), LVS clean, 0 router markers | tile-signoff-05, top-signoff-03 |
 | coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | top-signoff-01; passes in top-signoff-03 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 | top-signoff-01 |
 | scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on the routed tile; top: all 37 chains on the routed top after the ECO (top-eco-04) with the routed tile's netlist | `make scan-shift` |
