@@ -166,9 +166,11 @@ cases. The T rows give the state at the runs that they name.
      - The tile builds its own tree: gates at their registers' centre, a root
        and a gate feed at the clock pin, and gates tuned to the free mean.
        Chains are ordered by clock gate. Branch means within 17.2 ps at SS and
-       9.9 ps at FF; 106 hold buffers between scan flops, the rest on input
-       ports with a zero minimum budget.
-     - tile-cts-04, runs/oitc_tile_clock_tree.rst
+       9.9 ps at FF. With the read data's earliest arrival (T12), 381 hold
+       buffers remain at global route: 224 behind input ports (167 of them
+       on the fragment port), 104 behind registers, most on scan paths, and
+       53 behind logic.
+     - tile-cts-04, tile-grt-09, runs/oitc_tile_clock_tree.rst
    * - T2
      - The tile was 1.57:1 with its height held to the bank's, and the
        floorplan check accepted any aspect from 1.2 to 1.8.
@@ -236,3 +238,14 @@ cases. The T rows give the state at the runs that they name.
      - The window is named in the tile's configuration. M5 straps at twice
        the density and width, and spread clock buffers: 3.20 mV.
      - tile-ir-after, runs/oitc_tile_ir.rst
+   * - T12
+     - The read-data inputs took the mean clock arrival as their earliest
+       arrival, so hold repair put 1,828 buffers on them along the bank
+       edges. The 1.4:1 tile then stood at 68% at global route, and its
+       detailed route stopped at 6,171 markers in the south-west corner.
+     - high
+     - The read data arrives no earlier than 60 ps, from the bank's clock to
+       output with its early derate and a lead under 136 ps, which the top
+       keeps. 381 hold buffers remain, and the first global route has no
+       overflow at 64%.
+     - tile-grt-09, runs/oitc_tile_routing.rst

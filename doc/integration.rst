@@ -121,7 +121,9 @@ its own tree, so the chip's clock tree ends at the block's clock pins.
 The banks are clocked ahead of their tile's registers, so that hold at the
 bank inputs is met at the fast corner (design review R8). The lead is tuned at
 FF, where it must lie between 60 and 80 ps. It comes out of the bank request
-budget at SS.
+budget at SS. At every corner it must stay under 136 ps, since the tile takes
+the bank's read data as arriving no earlier than 60 ps after its registers'
+mean clock.
 
 *Latest recorded* clock figures:
 

@@ -591,6 +591,14 @@ keeps the period less the uncertainty and the budget (909 - 27 - budget).
 Because every tile input is registered on entry and every output comes from a
 register, each budget is met by one wire and one cell at most.
 
+The earliest arrival at every input is the mean clock arrival itself (0 ps),
+except at the read data. The bank's read data changes no earlier than its clock
+to output with the 10% early derate (196 ps) after the bank's clock, which leads
+the tile's registers by at most 136 ps at any corner (see below), so the tile
+takes 60 ps as the earliest arrival at ``bankN_rdata``. Without it, hold repair
+put 1,828 buffers on the 512 read-data inputs, four in five of the tile's hold
+buffers, along the two bank edges (tile-grt-08).
+
 Hold at the macro inputs is 50 ps in the macro's typical-only view, 55 ps with
 its 10% derate, and it binds at FF. The banks are therefore clocked 60 to 80 ps
 ahead of their tile's registers at FF, which adds that margin to the hold of
@@ -666,9 +674,11 @@ that register's setup. A larger lead helps only the read-data path, so the
 request path bounds it. With the tile's 282 ps and about 60 ps in the bank
 column, a tile's requests miss only above a lead of about 465 ps at SS. The
 requests from the top's own registers are checked by timing analysis at SS on
-the built tree. At FF the lead also takes from the hold of the read data,
-which still reaches the tile about 140 ps after its clock (218 ps less 5%,
-less 65.7 ps).
+the built tree. The lead also takes from the hold of the read data, which
+reaches the tile 130.5 ps after its registers' mean clock at FF (218 ps less
+10%, less 65.7 ps) and 82.4 ps after it at SS (less 113.8 ps). The tile's
+earliest read-data arrival of 60 ps holds while every bank leads by less than
+136 ps at every corner.
 
 Floorplan
 =========

@@ -2,7 +2,7 @@ Tile clock tree and global route
 ================================
 
 Tree through the clock gates (tile-cts-02 to tile-cts-04)
---------------------------------------------------------
+---------------------------------------------------------
 
 The first tree (below) was one stock ``clock_tree_synthesis`` call on the 1.57:1 tile. Its gated
 branches came 20 to 25 ps after the free registers at FF, scan chains crossed between them, and hold
@@ -101,6 +101,59 @@ budget). On the straps stage's database (tile-grt-08, the run that was routed) t
 all.
 
 Not checked here: timing on extracted parasitics (see the routing record) and shift mode.
+
+Earliest arrival of the read data (tile-cts-05, tile-grt-09)
+------------------------------------------------------------
+
+Of the 2,211 hold buffers of tile-grt-08, 1,828 stood behind the read-data inputs (1,008 on bank
+0's, 820 on bank 1's), found by walking back from each hold buffer through buffers to its source.
+Those inputs took the mean clock arrival as their earliest arrival, though the bank's read data
+cannot change before the bank's clock to output (218 ps, 196 ps with the early derate of its
+typical-only view) less the bank's lead over the tile (65.7 ps at FF and 113.8 ps at SS in
+top-cts-09). The read data now has an earliest arrival of 60 ps (``sdc/oitc_tile.sdc`` and the
+tile's sign-off configuration), and the specification (Tile port budgets) gives the top the bound
+that goes with it: each bank leads its tile by less than 136 ps at every corner. The tree is
+unchanged, so the branch figures are those of tile-cts-04::
+
+    spread of the branch means at slow: 17.2 ps
+    spread of the branch means at fast: 9.9 ps
+    [INFO RSZ-0032] Inserted 338 hold buffers.          (tree stage)
+    [INFO RSZ-0032] Inserted 43 hold buffers.           (global route stage)
+
+Hold buffers of tile-grt-09 by source, walked back as above:
+
+=========================================== =========
+source                                      buffers
+=========================================== =========
+fragment port                               167
+``tile_threshold``, ``tile_hold``           41
+``scan_in``                                 15
+read data                                   1
+registers (97 of them on scan inputs)       104
+logic                                       53
+all                                         381
+=========================================== =========
+
+The fragment port and the ``tile_*`` inputs keep an earliest arrival of 0 ps, since the top's
+registers that drive them may be clocked up to 30 ps before the mean. The cells added over the
+floorplan's 57.8% are the tree (864 cells, 3.2 points, dummy loads included), the port buffers
+(1,133 cells, 2.0 points), the hold buffers (0.7 points), repairs and upsizing (0.7 points)::
+
+    Design area 2706 um^2 64% utilization.
+
+=================== ========== ========= ============ ============== ======= =========
+run                 setup SS   TNS       hold FF      utilization    hold    overflow
+                    (ps)       (ps)      (ps)         (routed cells) buffers (first route)
+=================== ========== ========= ============ ============== ======= =========
+tile-grt-08         +14.9      0.0       +10.0        68%            2,211   85 (0.3/0.1)
+tile-cts-05         +2.5       0.0       +9.6                        338
+tile-grt-09         +1.4       0.0       +10.0        64%            381     0
+=================== ========== ========= ============ ============== ======= =========
+
+Global route at the adjustments of tile-grt-08 (M2 0.2, M3 0.15, M4 0.05, M5 and M6 0.1) ended its
+first route with no overflow after four extra iterations. Repair at global route took setup from
+-52.6 ps to +20.0 ps with 84 buffers and 593 resized cells, of which 524 Vt swaps; legalizing them
+and routing again left +1.4 ps. The run used eight threads, pinned in the tile's settings.
 
 The first tree (tile-cts-01, tile-grt-02)
 -----------------------------------------

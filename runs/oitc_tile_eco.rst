@@ -24,13 +24,13 @@ router then stopped on a wire that the repair had left broken and crashed::
 So the tile's ECO routes every signal net again on the guides that the database keeps
 (``ECO_REROUTE_ALL = 1``). That took 15.7 minutes with four threads and ended with no marker.
 
-============================== ============ ============ ======= ====== ======= ========
-run                            setup SS     hold FF      markers cells  SLVT    wire (um)
-============================== ============ ============ ======= ====== ======= ========
-tile-route-02                  -1.9 ps      +4.8 ps      3       22122  1.4%    139070
-tile-eco-01 (trial, kept wires) crashed in detailed routing
-tile-eco-02                    +2.6 ps      +3.6 ps      0       22124  1.6%    139082
-============================== ============ ============ ======= ====== ======= ========
+================================ ============ ============ ======= ====== ======= ========
+run                              setup SS     hold FF      markers cells  SLVT    wire (um)
+================================ ============ ============ ======= ====== ======= ========
+tile-route-02                    -1.9 ps      +4.8 ps      3       22122  1.4%    139070
+tile-eco-01 (trial, kept wires)  crashed
+tile-eco-02                      +2.6 ps      +3.6 ps      0       22124  1.6%    139082
+================================ ============ ============ ======= ====== ======= ========
 
 Slack is the final stage's own report on the extracted parasitics, both corners in one session.
 
@@ -51,3 +51,33 @@ tile-signoff-04, so that file did not change.
 
 Not checked: the new hold buffer against flat timing at the top, and whether rerouting every net is
 needed when only a few cells change (the kept-wire mode crashed once, on one net).
+
+ECO on the 1.4:1 tile (tile-eco-03, tile-eco-04)
+-------------------------------------------------
+
+The routed tile of tile-route-05 missed setup at SS by 11.3 ps on 60 endpoints of the depth loop on
+its own extraction, with hold at +7.0 ps at FF. The ECO was first run with the incremental route that
+the script had been given for this (``ECO_REROUTE_ALL = 0``), and failed twice before it routed:
+
+- Rebuffering stopped on a net of placement's repair buffers, whose global route, as stored in the
+  routed database, no longer reached its pins::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place3086/Y' and net
+      'net3086' at grid (32205, 5985): found route to 1 pins, expected 27
+
+  With ``-skip_buffering`` the same error came from the next move. The tile's ECO now only resizes
+  cells, swaps their Vt and swaps pins (``-skip_buffering -skip_buffer_removal
+  -skip_gate_cloning``), which was enough: 15 cells resized (13 Vt swaps) and 3 pin swaps took the
+  estimate to +5.5 ps with no hold miss.
+- The incremental route then removed the wires of the 7 nets that had changed, but the router took
+  the stored guides of every net and laid new wires over the kept ones. Its track assignment covered
+  81,848 vertical wires, and the first pass reached 558,138 markers at 80%, when it was stopped.
+
+A probe on the routed database (outside the flow) removed the wires of 10 nets and cleared the
+guides of every other routed net. Track assignment then took 97 wires only, so the router does leave
+a routed net alone when it has no guide, but its first pass still visits the whole tile: 13 min 47 s
+at four threads, ending with 94 markers, and its second pass had reached 80% with 66 markers after
+about 8 minutes when it was stopped. Full routing's first pass took 9 min 35 s at eight threads.
+The tile's ECO therefore routes every signal net again on the guides it has (``ECO_REROUTE_ALL =
+1``), as in tile-eco-02.
+

@@ -107,3 +107,25 @@ clock-to-output would take most of the 2,024 port hold buffers out of the tile.
 
 Not done: the tile's ECO (and so the first run of its incremental route), final database, GDS, views
 and sign-off on this flow.
+
+Detailed route with the read data's earliest arrival (tile-route-05)
+---------------------------------------------------------------------
+
+With the 1,828 read-data hold buffers gone (see the clock tree record, tile-grt-09), the same
+outline, grid, straps and adjustments routed in seven passes and 45 minutes at eight threads, with
+no marker left::
+
+    [INFO DRT-0199]   Number of violations = 6548.     (pass 0; 14,343 in tile-route-04)
+    [INFO DRT-0199]   Number of violations = 1174.     (pass 1; 7,793)
+    [INFO DRT-0199]   Number of violations = 1038.
+    [INFO DRT-0199]   Number of violations = 61.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 117920 um.
+
+On the routed database's own extraction, setup was -11.3 ps at SS on 60 endpoints (TNS -141.3 ps),
+all in the depth loop (``stage_c_forward_depth``), and hold +7.0 ps at FF. The straps stage's M5
+pairs at 2.7 um were kept, so the cause of tile-route-04 was the cell density along the bank edges
+and in the south-west corner, not the straps' via stacks.
+

@@ -80,3 +80,5 @@ tile-grt-08,oitc_tile,global route,SS+FF global-route RC,14.9,0.0,10.0,0,,2840,,
 top-scratch-01,oitc_top,clock tree,SS+FF placement RC,-48.8,,3.6,,,,,0.0,"scratch build on tile-place-11's placed views (no tile latency): die 1185.408 x 96.120 um, tile at y 8.640 um, jogs up to 3.456 um; every group's synchronizer within 7 ps of its group mean; flush output register 35 ps late; hold repair left flush_ready and its buffer's net alone; a hand-built enable tree for flush_ready was slower (-71.5 ps) than placement's (-20.0 ps) and was dropped"
 tile-route-04,oitc_tile,detailed route (stopped),,,,,,6171,,,,"tile-grt-08: 14343, 7793, 8026, 6171 markers in four passes of about 20 min at 4 threads; about 5,800 of the second pass's markers in the south-west corner, x 5-15 um, y 0-20 um, at 72% cell density; stopped; record oitc_tile_routing.rst"
 tile-ir-width,oitc_tile,IR map,TT placement RC,,,,,,,,,"tile-cts-04 with M5 straps of 0.216 um at 5.4 um: 5.13 mV VDD, 5.72 mV VSS, over the 5.25 mV share"
+tile-cts-05,oitc_tile,clock tree,SS+FF placement RC,2.5,0.0,9.6,,,,,,"tile-cts-04's tree with the read data's earliest arrival at 60 ps; 338 hold buffers at the tree; 8 threads"
+tile-grt-09,oitc_tile,global route,SS+FF global-route RC,1.4,0.0,10.0,0,,2706,,,"tile-cts-05 on the straps stage; first route without overflow; 381 hold buffers, 224 behind input ports, 1 on the read data; 64% utilization"

@@ -31,10 +31,12 @@ set_input_delay -min 0 {*}$outside $fragment_in
 set_output_delay -max 470 {*}$outside [get_ports frag_ready]
 set_output_delay -min 0 {*}$outside [get_ports frag_ready]
 
-# bank read data: 218 ps clock to output, derate and the straight M4 wire
+# bank read data: 218 ps clock to output, derate and the straight M4 wire. The earliest data comes
+# 196 ps after the bank's clock (218 ps less 10%), and the top keeps each bank's lead over the tile's
+# registers under 136 ps at every corner, so the read data never reaches the pin before 60 ps.
 set read_data [get_ports {bank0_rdata[*] bank1_rdata[*]}]
 set_input_delay -max 300 {*}$outside $read_data
-set_input_delay -min 0 {*}$outside $read_data
+set_input_delay -min 60 {*}$outside $read_data
 
 # bank requests from the tile's edge registers: 600 ps stay for the top's mux and the macro setup
 set requests [get_ports {bank*_ce bank*_we bank*_addr[*] bank*_wdata[*]}]

@@ -32,7 +32,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "bank*_rdata*"
-input_ns = [0.0, 0.300]
+input_ns = [0.060, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

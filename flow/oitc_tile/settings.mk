@@ -1,5 +1,7 @@
 # design
 export DESIGN = oitc_tile
+# threads of every OpenROAD stage, pinned since results repeat only at one count
+FLOW_THREADS = 8
 export DESIGN_JSON = designs/oitc_tile.json
 export FLOW_SDC = sdc/oitc_tile.sdc
 
@@ -98,8 +100,14 @@ export ROUTE_END_ITERATION = 12
 # ECO on the routed database, timed on its own extraction
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 5
-# Only the nets that the repair touched are routed again, pin swaps counted (see the ECO script).
-export ECO_REROUTE_ALL = 0
+# Every signal net is routed again on its guides. With only the touched nets' wires removed, the router
+# took every net's guide and overlaid new wires on the kept ones, 558,138 markers by 80% of its first
+# pass (tile-eco-03).
+export ECO_REROUTE_ALL = 1
+# The routed database's global routes no longer reach every pin of some repaired nets, and rebuffering
+# stopped on one (RSZ-0074, tile-eco-03), as did the buffer removal and cloning that tried it next, so
+# the ECO only resizes cells, swaps their Vt and swaps pins.
+export ECO_REPAIR_ARGS = -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
 # GDS: the kit's layer map and the cells' own layout
 export GDS_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt

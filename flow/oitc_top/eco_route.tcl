@@ -16,10 +16,15 @@ if {!$::env(ECO_ROUTE_ALL)} {
   foreach name [split [string trim [read $file]] "\n"] { dict set touched $name 1 }
   close $file
 }
+# The router routes every net that has a guide, over any wire it keeps, so a kept net loses its guide
+# (tile-eco-03 overlaid new wires on kept ones and reached 558,138 markers).
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {!$::env(ECO_ROUTE_ALL) && ![dict exists $touched [$net getName]]} continue
+  if {!$::env(ECO_ROUTE_ALL) && ![dict exists $touched [$net getName]]} {
+    $net clearGuides
+    continue
+  }
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }

@@ -1,8 +1,8 @@
 # design
 export DESIGN = oitc_top
 # threads of every OpenROAD stage, pinned since results repeat only at one count; the top's detailed
-# route is the flow's longest step
-FLOW_THREADS = 8
+# route is the flow's longest step (2 h 23 min at eight threads in top-route-04)
+FLOW_THREADS = 12
 export DESIGN_JSON = design.json
 export FLOW_SDC = sdc/oitc_top.sdc
 export CLOCK_PORT = clk
