@@ -81,3 +81,19 @@ about 8 minutes when it was stopped. Full routing's first pass took 9 min 35 s a
 The tile's ECO therefore routes every signal net again on the guides it has (``ECO_REROUTE_ALL =
 1``), as in tile-eco-02.
 
+The full route on the guides (tile-eco-04) took 43 minutes at eight threads beside the top's placement
+and ended with no marker::
+
+    eco: 13 new or resized cells, 0 nets with router markers, 19575 nets routed again
+    [INFO DRT-0199]   Number of violations = 6569.    (first pass)
+    [INFO DRT-0199]   Number of violations = 0.       (seventh pass)
+
+================================ ============ ============ ======= =======
+run                              setup SS     hold FF      markers wire
+                                 (ps)         (ps)                 (um)
+================================ ============ ============ ======= =======
+tile-route-05, extracted         -11.3        +7.0         0       117,920
+tile-eco-04, flow's final report +4.2         +7.3         0
+tile-signoff-06                  +4.2         +7.5         0       117,881
+================================ ============ ============ ======= =======
+

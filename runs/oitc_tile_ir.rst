@@ -47,6 +47,7 @@ Fix
 ---
 
 Three steps, each drawn by the same script on databases of the same netlist:
+
 - the clock buffers keep four sites clear on each side while the tree is legalized;
 - a stage after the tree (``flow/oitc_tile/straps.tcl``) lays the grid again with the M5 straps at
   2.7 um, which doubles the M5 straps through the bands and the vias at their crossings with the M2
@@ -78,3 +79,25 @@ with the old layer adjustments overflowed on 85 edges, so the adjustments on M2 
 
 Not checked here: the drop on the routed database with extracted parasitics (sign-off's ir check
 judges that), and glitch power.
+
+Maps on the routed flow's databases (tile-ir-before-02, tile-ir-after-02)
+--------------------------------------------------------------------------
+
+The tile was rebuilt from global placement once the read data had its earliest arrival (see the
+clock tree record), with the same tree, straps and outline. Both maps were drawn again on the
+databases of that run, which the routed tile follows: the before map on the tree stage's
+``9_cts.odb`` with the grid stage's plain grid, and the after map on the straps stage's
+``9_straps.odb``, with one netlist and one simulation. With 1,830 fewer hold buffers the tile draws
+12.92 mW in the virus window (16.15 mW at 1.25 times)::
+
+    rail       mV  % of supply  worst cell                                  x um    y um
+    VDD      8.09        1.156  clkbuf_leaf_14_u_writeback.history2_clk    36.61   66.69   (before)
+    VSS      9.01        1.287  clkbuf_3_5_0_clk_root_out                  18.74   63.18   (before)
+    VDD      2.67        0.382  clkbuf_3_5_0_clk_root_out                  18.74   63.45   (after)
+    VSS      3.19        0.456  clkbuf_3_5_0_clk_root_out                  18.74   63.18   (after)
+
+The worst spots are the same as on tile-cts-04, in the upper reserved band, and their cells did not
+change. The lower band fell from 6.51 and 8.03 mV to 5.82 and 7.66 mV before the straps, since the
+read-data hold buffers had stood along the bank edges there. The committed maps in ``doc/images``
+are these four.
+

@@ -50,3 +50,45 @@ tile-rebuild-01 (see the ECO record), which make built from an empty build folde
 top's own stages. Every figure it recorded equals tile-signoff-04's: setup +2.6 ps, hold +3.6 ps,
 6.98 mW, 2,875.6 um2 of cells. ``make check-m6-bands`` and ``make scan-shift`` on its final database
 passed: no shape in the reserved bands, and all 4 chains shifted.
+
+The 1.4:1 tile (tile-signoff-06)
+--------------------------------
+
+``signoff run signoff/oitc_tile.toml --out build/signoff/oitc_tile -j 4 --record`` on the final
+database of tile-eco-04 and its GDS gave ``SIGNOFF PASS oitc_tile: 28 passed``, with frozen, macros,
+antenna, levels, faults and record not applicable. It took 20 minutes beside the top's own stages.
+The tile's configuration now holds the read data's earliest arrival (60 ps) and a ``[[rebuilt]]``
+entry, which held the committed pin order (``doc/oitc_tile_pin_order.csv``) equal to the one that
+the views stage had just written.
+
+======================== ===================== =====================
+figure                   tile-signoff-05       tile-signoff-06
+======================== ===================== =====================
+outline                  53.568 x 84.000 um    57.024 x 78.840 um
+setup slack, SS func     +2.6 ps               +4.2 ps
+setup slack, TT / FF     +112.8 / +157.2 ps    +123.3 / +155.4 ps
+hold slack, FF / SS      +3.6 / +12.5 ps       +7.5 / +17.1 ps
+setup slack, SS shift    +6.28 ns              +6.26 ns
+clock latency, skew      254.6 ps, 35.6 ps     286.4 ps, 26.0 ps
+port skew, clock slew    17.5 ps, 19.4 ps      14.2 ps, 23.4 ps
+placed cells             22,124                19,369
+utilization              69.0%                 64.3%
+wire                     139,085 um            117,881 um
+power, virus             6.98 mW (whole run)   13.77 mW (window)
+IR drop                  0.41% (2.89 mV)       0.24% (1.67 mV)
+======================== ===================== =====================
+
+Sign-off's drop takes the tile's M6 pin shapes as ideal sources and is under the 0.6% share; the
+project's own map under the same activity (tile-ir-after-02) reads 3.19 mV on VSS on the straps
+stage's database with placement parasitics. ``make check-m6-bands`` on sign-off's final database
+found no shape on M6 in the reserved bands (19,617 routed signal nets, 705 signal shapes on M6), and
+``make scan-shift`` flushed all four chains (813, 813, 813 and 811 flops).
+
+The mutants check passed with two survivors, which still have no test that catches them:
+
+- survivor 15: the test enable of bank 0's read gate stuck at 1 at the write gate of bank 1;
+- survivor 107 (control): ``~tile_idle`` stuck at 1 in the hazard unit's issue enable.
+
+Not checked: the deck ran on 36 of the 48 windows of the die, and the tile's hold at the top against
+these views, which the top's own runs judge.
+

@@ -48,11 +48,14 @@ retuned, which the tap-side tile drivers and the north bank buffers cured.
 tree and repair                                 setup WNS    setup TNS    hold WNS     hold buffers
 =============================================== ============ ============ ============ ============
 gates on the taps, no repair                    -272.7 ps                 -264.7 ps
-tuned, repaired together (top-cts-01)           DPL-0036 on 292 cells in the control region  6,330
+tuned, repaired together (top-cts-01)           DPL-0036 (a)                           6,330
 tuned, together, HB delay cells, no margin      -516.7 ps                 0.0 ps       5,513
-tuned at the mean of both corners               RSZ-0060, buffer limit reached               9,592
+tuned at the mean of both corners               RSZ-0060 (b)                           9,592
 tuned at the slow corner, setup, hold, setup    -107.4 ps    -169.7 ps    -91.4 ps     3,431
 =============================================== ============ ============ ============ ============
+
+a. Legalization stopped on 292 cells in the control region.
+b. Hold repair reached its buffer limit.
 
 The last row is top-cts-03, whose database the routing stages read. Figures are at placement
 parasitics with both corners loaded, slow for setup and the worse of the two for hold.
@@ -225,6 +228,7 @@ Scratch tree on the reshaped tile (top-scratch-01)
 The top was built through its clock tree in a scratch folder on the placed views of tile-place-11,
 whose Liberty has an ideal clock, so the tile's latency is zero there and no figure of a path into a
 tile counts. It checked the parts of this flow that do not depend on the tile's latency:
+
 - the floorplan places each 78.840 um tile at y 8.640 um, level with the centre of its banks' pin
   span, with every tile pin on an M4 track in the bank's pin order and jogs of at most 3.456 um;
   the die is 1185.408 x 96.120 um (113,941 um2 against 116,000);

@@ -82,3 +82,8 @@ tile-route-04,oitc_tile,detailed route (stopped),,,,,,6171,,,,"tile-grt-08: 1434
 tile-ir-width,oitc_tile,IR map,TT placement RC,,,,,,,,,"tile-cts-04 with M5 straps of 0.216 um at 5.4 um: 5.13 mV VDD, 5.72 mV VSS, over the 5.25 mV share"
 tile-cts-05,oitc_tile,clock tree,SS+FF placement RC,2.5,0.0,9.6,,,,,,"tile-cts-04's tree with the read data's earliest arrival at 60 ps; 338 hold buffers at the tree; 8 threads"
 tile-grt-09,oitc_tile,global route,SS+FF global-route RC,1.4,0.0,10.0,0,,2706,,,"tile-cts-05 on the straps stage; first route without overflow; 381 hold buffers, 224 behind input ports, 1 on the read data; 64% utilization"
+tile-ir-before-02,oitc_tile,IR map,TT placement RC,,,,,,,,,"scripts/tile_ir_map.py on tile-cts-05's 9_cts.odb, plain grid: 8.09 mV VDD, 9.01 mV VSS at 1.25 times 12.92 mW"
+tile-ir-after-02,oitc_tile,IR map,TT placement RC,,,,,,,,,"same netlist on the straps stage's 9_straps.odb, M5 of 0.216 um at 2.7 um: 2.67 mV VDD, 3.19 mV VSS"
+tile-route-05,oitc_tile,detailed route,,,,,,0,,,,"tile-grt-09: 6548, 1174, 1038, 61, 8, 8, 0 markers in 45 min at 8 threads; 117,920 um of wire; extracted -11.3 ps setup on 60 endpoints, +7.0 ps hold"
+tile-eco-04,oitc_tile,ECO,SS+FF extracted,4.2,0.0,7.3,,0,,,,"tile-route-05: 15 cells resized (13 Vt swaps), 3 pin swaps, no buffer (RSZ-0074 on rebuffering in tile-eco-03); every net routed again on its guides, 43 min at 8 threads, 0 markers"
+tile-signoff-06,oitc_tile,sign-off,SS/TT/FF extracted,4.2,0.0,7.5,,0,2681,19369,,"whole run on tile-eco-04, -j 4 --record, 20 min: SIGNOFF PASS oitc_tile (28 passed); 64.3% utilization, IR 1.67 mV, 13.77 mW in the virus window; record oitc_tile_signoff.rst"

@@ -3,18 +3,18 @@ oitc_tile,bench_cycles,3072
 oitc_tile,bench_fragments_per_cycle,8
 oitc_tile,bench_virus_end_ns,3110.1
 oitc_tile,bench_virus_start_ns,315.9
-oitc_tile,cell_area_um2,2875.61
-oitc_tile,core_area_um2,4205.69
-oitc_tile,die_area_um2,4499.71
+oitc_tile,cell_area_um2,2681.33
+oitc_tile,core_area_um2,4206.97
+oitc_tile,die_area_um2,4495.77
 oitc_tile,excepted_endpoints,0
 oitc_tile,exceptions,2
-oitc_tile,hold_slack_ns,0.003564
+oitc_tile,hold_slack_ns,0.007526
 oitc_tile,period_ns,0.909
-oitc_tile,power_mw,6.97516
-oitc_tile,setup_slack_ns,0.002612
+oitc_tile,power_mw,13.7742
+oitc_tile,setup_slack_ns,0.004225
 oitc_tile,synth_cells,16760
 oitc_tile,timed_endpoints,14098
-oitc_tile,wire_length_um,139085
+oitc_tile,wire_length_um,117881
 oitc_top,bench_cycles,3072
 oitc_top,bench_fragments_per_cycle,8
 oitc_top,bench_virus_end_ns,3110.1

@@ -81,3 +81,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the synthesized flops after the floorplan and are stitched by location after global placement"
+
+# the tile pin order of the integration notes, copied from the views stage by make tile-pin-order
+[[rebuilt]]
+committed = "doc/oitc_tile_pin_order.csv"
+built = "build/oitc_tile/oitc_tile_pins.csv"

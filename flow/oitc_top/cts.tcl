@@ -130,8 +130,8 @@ dict for {region input} $tap_input {
 puts "CTS trunk: [llength $trunk_buffers] buffers, root at x [um $root_x], taps at y [um $trunk_y]"
 
 # late registers
-# The registers named by CTS_LATE_REGISTERS in the control region hang on a buffer of their own beside
-# the control feed, tuned below to CTS_LATE_PS after the mean under the control tap. They are the flush
+# The registers named by CTS_LATE_REGISTERS hang on a buffer of their own beside the control feed,
+# wherever placement put them (a few flush registers stand past the control region's edge), tuned below to CTS_LATE_PS after the mean under the control tap. They are the flush
 # output register and the FIFO state that flush_ready reaches: that port's budget counts from the mean
 # arrival, and with a 5% derate the launch is taken late and the capture early, so under the tap they
 # missed setup by 40.8 ps at SS (top-signoff-01). Sign-off allows port registers up to 45.5 ps from the
@@ -143,8 +143,8 @@ if {[llength $late_patterns]} {
     [expr {[lindex [[$block findInst clk_feed_control] getLocation] 0] + [$trunk_master getWidth] * 3}] $trunk_y \
     [dict get $feed_nets control]]
 }
-proc is_late {inst region} {
-  if {$region ne "control" || $::late_net eq ""} { return 0 }
+proc is_late {inst} {
+  if {$::late_net eq ""} { return 0 }
   foreach pattern $::late_patterns {
     if {[string match $pattern [$inst getName]]} { return 1 }
   }
@@ -200,9 +200,10 @@ foreach iterm [$clock_net getITerms] {
     dict incr counts "sync $region"
     continue
   }
-  if {[is_late $inst $region]} {
+  if {[is_late $inst]} {
     $iterm connect $late_net
     dict incr counts late
+    if {$region ne "control"} { dict incr counts "late outside the control region" }
     continue
   }
   $iterm connect [dict get $tap_nets $region]

@@ -47,6 +47,12 @@ export FLOORPLAN_BANK_PIN_MAP = rd_out:rdata wd_in:wdata addr_in:addr we_in:we c
 export PINS_SCRIPT = flow/oitc_top/pins.py
 export PINS_LENGTH_UM = 0.256
 export PINS_CORNER_UM = 2.0
+# the flush FIFO's read side at flush_ready, so that the port's path to the flush output register stays
+# at the pin (see the pins script)
+export PINS_ANCHOR_PIN = flush_ready
+export PINS_ANCHOR_REGISTERS = u_flush.output_valid* u_flush.u_fifo.count* u_flush.u_fifo.read_pointer* flush_last*
+export PINS_ANCHOR_PITCH_UM = 1.512
+export PINS_ANCHOR_FIRST_ROW = 4
 
 # power grid: the tile's reserved M6 bands, from the tile's own settings
 export GRID_SCRIPT = flow/oitc_top/grid.tcl
@@ -89,7 +95,9 @@ export CTS_TOLERANCE_PS = 8
 # The banks lead the tile registers by 60 to 80 ps, for hold at the macro inputs, which binds at FF.
 # Tuned at SS to 70 ps, the lead shrank to 31 to 44 ps at FF (top-cts-05), where delay buffers are
 # quicker and the wire is not, so the lead is tuned at FF with that corner's delay-buffer step.
-export CTS_BANK_AHEAD_PS = 70
+# Tuned to 70 ps, the lead reached 76.3 ps at FF and 137.8 ps at SS (top-cts-10), over the 136 ps that
+# the tile's earliest read-data arrival allows at any corner.
+export CTS_BANK_AHEAD_PS = 65
 export CTS_BANK_CORNER = fast
 export CTS_BANK_STEP_PS = 10
 export CTS_SETUP_MARGIN_PS = 0
