@@ -147,11 +147,9 @@ mean clock.
      - 130.8 ps (top-cts-04)
    * - ``core_clk``, mean arrival at the tile's registers, tile alone, with
        the clock's driver
-     - 293.0 ps with placement parasitics (tile-cts-04); 254.6 ps on the
-       earlier tile (tile-signoff-02)
-     - not recorded
-     - 162.6 ps with placement parasitics (tile-cts-04); 142.9 ps on the
-       earlier tile (tile-route-02)
+     - 286.4 ps (tile-signoff-06)
+     - 205.2 ps (tile-signoff-06)
+     - 159.3 ps (tile-signoff-06)
    * - ``fabric_clk``, mean arrival
      - not recorded
      - not recorded
@@ -337,18 +335,17 @@ power:
      -
      - top-signoff-03
    * - tile alone, power of the virus workload at TT
-     - 13.64 mW in the virus window (tile-ir-after, placement parasitics);
-       6.98 mW over the whole run on the earlier tile
+     - 13.77 mW in the virus window
      -
-     - tile-signoff-05
+     - tile-signoff-06
    * - top, worst drop
      - 7.21 mV (1.03%)
      - 6.17 mV (0.88%)
      - top-signoff-03
    * - tile alone, worst drop
-     - 2.23 mV
-     - 2.89 mV (0.41%)
-     - tile-signoff-05
+     - 1.38 mV (0.20%)
+     - 1.67 mV (0.24%)
+     - tile-signoff-06
 
 Each tile instance adds the top's drop at its supply pins to the tile's own
 worst drop, and the sum at 1.25 times the virus power must stay within 21 mV

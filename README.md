@@ -19,50 +19,48 @@ wires in magenta. Each group's chain bus crosses its tile in the three
 reserved M6 bands. The picture is drawn by `scripts/layout_image.py` from the
 final databases of both levels.
 
-The design is **not signed off**. The flow of this commit reshapes the tile to
-the outline that the specification fixes at RTL freeze (57.024 x 78.840 um,
-1.38:1, against the earlier 53.568 x 84.0 um), builds its clock tree through
-its clock gates, and adds M5 straps against the drop under the virus load.
-That tile has been built through global routing (tile-grt-08). Its detailed
-route did not converge (6,171 markers after four passes, most of them in the
-tile's south-west corner at 72% cell density, `runs/oitc_tile_routing.rst`)
-and was stopped, so neither level has a routed database or a sign-off run on
-this flow. The last whole sign-off runs are those of the earlier flow:
-`SIGNOFF PASS oitc_tile` on the 1.57:1 tile (tile-signoff-05) and `SIGNOFF
-FAIL oitc_top` (top-signoff-03, flow of commit `b0cce56`), with setup -41.2 ps
-on `flush_ready` and one reset synchronizer 50.0 ps from the mean arrival.
-Their figures stay in the table below, marked with their runs. The RTL is
+The design is **not signed off**. The tile, reshaped to the outline that the
+specification fixes at RTL freeze (57.024 x 78.840 um, 1.38:1), with its
+clock tree balanced through its clock gates and M5 straps against the drop
+under the virus load, is signed off on the current flow: `SIGNOFF PASS
+oitc_tile` (tile-signoff-06, on the flow of commit `d4e117c`). The top has
+not yet been rebuilt and routed on that tile. Its last whole sign-off is that
+of the earlier flow on the 1.57:1 tile, `SIGNOFF FAIL oitc_top`
+(top-signoff-03, flow of commit `b0cce56`), with setup -41.2 ps on
+`flush_ready` and one reset synchronizer 50.0 ps from the mean arrival, and
+its figures stay in the table below, marked with their runs. The RTL is
 frozen at commit `8d51460`.
 
 ## Targets and results
 
 Figures of the current flow come from the runs of commit `8bdcf04` and later
-named in the table; the others from the whole sign-off runs of the earlier
-flow (tile-signoff-05 on commit `9fea67a`, top-signoff-03 on commit
-`b0cce56`). Each run is a row of `runs/runs.csv`, and the recorded sign-off
+named in the table (the tile's routed and signed-off figures from the flow of
+commit `d4e117c`); the others from the whole sign-off runs of the earlier
+flow (top-signoff-03 on commit `b0cce56`, tile-signoff-05 on commit
+`9fea67a`). Each run is a row of `runs/runs.csv`, and the recorded sign-off
 figures are in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | current flow at global route: setup +14.9 ps at SS, hold +10.0 ps at FF (global-route parasitics); earlier tile signed off at +2.6 and +3.6 ps | tile-grt-08; tile-signoff-05 |
+| core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +4.2 ps at SS, hold +7.5 ps at FF, both modes, extracted; `SIGNOFF PASS oitc_tile` | tile-signoff-06 |
 | core clock, top | the same, and 2.5 ns on the fabric clock | setup -41.2 ps at SS (261 endpoints, worst from `flush_ready`), hold -12.2 ps at FF (1 endpoint), on the earlier tile (open) | top-signoff-03 |
-| tile clock tree | balanced across its clock gates | branch means within 17.2 ps at SS and 9.9 ps at FF (90.0 and 48.2 ps as built); colour and depth loops launch within 8.3 ps of their capture (about 40 ps late before); 2,211 hold buffers, 103 on scan paths (3,316, nearly all on scan paths, before) | tile-cts-04, tile-grt-08 |
+| tile clock tree | balanced across its clock gates | branch means within 17.2 ps at SS and 9.9 ps at FF (90.0 and 48.2 ps as built); colour and depth loops launch within 8.3 ps of their capture (about 40 ps late before); 381 hold buffers, 224 behind input ports and 101 on scan paths (3,316 before) | tile-cts-05, tile-grt-09 |
 | banks ahead of the tile registers | 60 to 80 ps at FF, setup at SS with the lead as built | 62.0 to 65.7 ps at FF, 109.6 to 113.8 ps at SS, on the earlier tile (open) | top-cts-09 |
 | throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-03 |
-| tile size | about 22,000 cells | 16,760 synthesized | tile-place-11 |
+| tile size | about 22,000 cells | 16,760 synthesized, 19,369 placed in the final layout | tile-signoff-06 |
 | top's own size | about 13,000 cells; corrected to about 29,300 (specification, Cell estimates) | 29,291 synthesized; 33,845 in the final layout on the earlier tile | top-signoff-03, top-eco-04 |
-| SLVT cells | at most 28% per level | 0.0% synthesized in both levels; 1.6% in the earlier tile's layout | synthesis of tile-place-11 and of the Cell estimates; tile-eco-02 |
-| tile outline | near 1.4:1 at 58% utilization, at most 4,530 um2 | 57.024 x 78.840 um (4,496 um2), 1.38:1, 57.8% at the floorplan with scan flops and taps; 68% at global route (open) | tile-place-11, tile-grt-08 |
+| SLVT cells | at most 28% per level | tile 3.1% in its final layout; top 0.0% synthesized | `scripts/slvt_share.py` on tile-eco-04; synthesis of the Cell estimates |
+| tile outline | near 1.4:1 at 58% utilization, at most 4,530 um2 | 57.024 x 78.840 um (4,495.8 um2), 1.38:1, 57.8% at the floorplan with scan flops and taps; 64.3% routed, of which 3.2 points are the clock tree, 2.0 the port buffers and 0.7 the hold buffers | tile-place-11, tile-signoff-06 |
 | top outline | a row of eight groups, channels at most 12 um, at most 116,000 um2 | 1185.408 x 96.120 um (113,941 um2) on the new tile's placed views, channels 8.6 um | top-scratch-01 |
-| reserved M6 | a third of the tile's tracks, no tile wire on them | 438 of 1,232 tracks (35.6%) in three bands, no strap in them | `make tile-floorplan-check` on tile-place-11 |
+| reserved M6 | a third of the tile's tracks, no tile wire on them | 438 of 1,232 tracks (35.6%) in three bands; no signal, pin or supply shape on M6 in them in the final tile | `make tile-floorplan-check`; `make check-m6-bands` on tile-signoff-06 |
 | port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; 313 of 314 port registers within 45.5 ps of the mean arrival at SS on the earlier tile, group 6's reset synchronizer at 50.0 ps (open) | top-signoff-03 |
-| static IR drop, tile alone | the tile's 0.75% of 0.7 V at 1.25 times the virus power | 2.67 mV (0.38%) on VDD and 3.20 mV (0.46%) on VSS with the straps, 8.09 and 9.01 mV without, on the tree database at typical with placement parasitics | tile-ir-after, tile-ir-before (`make tile-ir-map`) |
+| static IR drop, tile alone | the tile's 0.75% of 0.7 V at 1.25 times the virus power | sign-off 1.67 mV (0.24%) on the routed tile; own map 2.67 mV on VDD and 3.19 mV on VSS with the straps, 8.09 and 9.01 mV without, on the tree database at typical with placement parasitics | tile-signoff-06; tile-ir-after-02, tile-ir-before-02 (`make tile-ir-map`) |
 | static IR drop, top | 3% of 0.7 V at 1.25 times the virus power per rail and tile instance | earlier tile at its whole-run power: top 1.03% on VDD and 0.88% on VSS; every tile instance at least 11.4 mV inside 21 mV (open: the tile's window power is about twice that) | top-signoff-03, `make ir-report` |
-| power, virus workload | | tile 13.64 mW in the virus window at TT (placement parasitics); top 180.1 mW at TT on the earlier tile | tile-ir-after, top-signoff-03 |
-| DRC and LVS | no class of error beyond a stock block's | earlier tile clean; top clean on the 232 of its 1,160 windows that the deck ran, LVS clean | tile-signoff-05, top-signoff-03 |
+| power, virus workload | | tile 13.77 mW in the virus window at TT; top 180.1 mW at TT on the earlier tile | tile-signoff-06, top-signoff-03 |
+| DRC and LVS | no class of error beyond a stock block's | tile clean; top clean on the 232 of its 1,160 windows that the deck ran, LVS clean, on the earlier tile | tile-signoff-06, top-signoff-03 |
 | coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | sign-off's coverage check on the bench of commit `a9c8796` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20; 27 and 28 cannot be seen at the ports (specification, Verification) | mutants check on commit `a9c8796`'s bench |
-| scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops); top: all 37 chains on the earlier routed top | `make scan-shift` |
+| mutants | 85% of 30, 70% of 20 in control | top's bench: 28 of 30 and 20 of 20, 27 and 28 cannot be seen at the ports (specification, Verification); tile: 96.7% and 95% in control, survivors 15 and 107 still without a test | mutants check on commit `a9c8796`'s bench; tile-signoff-06 |
+| scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on its final layout; top: all 37 chains on the earlier routed top | `make scan-shift` on tile-eco-04 and top-eco-04 |
 | flat timing | every mode at SS and FF across the hierarchy | setup -45.3 ps at SS, hold -12.2 ps at FF, -4.7 ps into the tiles, on the earlier tile (open) | own-flat-routed-03 |
 
 The tile's drop maps before and after the straps are
@@ -78,34 +76,35 @@ Closed:
 - the RTL of both levels, frozen at commit `8d51460`, with its reference
   model and a testbench that reaches 98.9% of lines and 99.0% of branches and
   catches 28 of 30 mutants;
-- the tile's outline at 1.38:1 and 57.8%, its bank pins in the facing
-  macro's order, its clock tree balanced through the clock gates, and its
-  straps, each judged at the clock tree or global route;
-- the earlier flow's whole sign-off of the tile (tile-signoff-05) and its
-  routed top with no router marker (top-eco-04);
+- the tile: its outline at 1.38:1 and 57.8%, its bank pins in the facing
+  macro's order, its clock tree balanced through the clock gates, its straps,
+  the read data's earliest arrival that took 1,830 hold buffers out, its
+  route and ECO, and its whole sign-off (tile-signoff-06), with its scan
+  shift, reserved-track check and committed pin order under sign-off's
+  rebuilt check;
 - the project's own scan shift simulation, four-state reset simulation,
-  reserved-track check, floorplan and scan check (now with the narrowed
-  windows), flat timing script, IR report and the tile's own drop map, each
-  seen to fail on a bad input;
+  reserved-track check, floorplan and scan check (with the narrowed windows),
+  flat timing script, IR report and the tile's own drop map, each seen to
+  fail on a bad input;
 - the integration notes (`doc/integration.rst`), whose changing figures name
   their runs.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
-- the tile's detailed route on the current flow, which stopped at 6,171
-  markers crowded in one corner, then its ECO (the first run of its
-  incremental route), GDS, views and sign-off, and the committed tile pin
-  order with its rebuilt check;
-- the top on the new tile: its floorplan, the synchronizers' own clock
-  buffers and the later flush output register have run only on a scratch
-  tree on the tile's placed views; its route, the ECO with its narrowed
-  shift session and its incremental route, and its sign-off;
+- the top on the signed-off tile: its tree now hangs every late flush
+  register on the late buffer, anchors the flush FIFO's read side at
+  `flush_ready` and tunes the banks' lead to 65 ps at FF, but none of this has
+  been routed; the route, the ECO with its narrowed shift session and its
+  incremental route (which now clears the guides of the nets it keeps), and
+  the top's sign-off;
 - the top's timing and clocks as last signed off (top-signoff-03), the banks'
-  lead at SS, and flat timing, with the difference between the tile's views
+  lead, which must also stay under 136 ps at every corner for the tile's
+  read data, and flat timing, with the difference between the tile's views
   and flat timing not yet found;
-- the tile's routed utilization (68% against 58% at the floorplan), most of
-  it hold buffers on input ports with a zero minimum budget;
+- the tile's two surviving mutants (15 and 107), which have no test yet;
+- the incremental ECO route, which on the tile overlaid new wires on kept
+  ones, so the tile's ECO still routes every net again;
 - `make handoff`, written and run on scratch databases but not yet on final
-  ones;
+  ones of both levels;
 - release 1.0.
 
 ## Use
