@@ -211,8 +211,11 @@ cases. The T rows give the state at the runs that they name.
      - Flat timing into the tiles was worse than the top's sign-off on the
        tile's views (hold -4.7 ps, setup -7.7 ps).
      - medium
-     - Not yet found.
-     - open
+     - Cause found: the tile's views are written without its 5% derates,
+       so a path into a tile is about 11 ps kinder in hold at FF and 16 ps
+       in setup at SS than flat. The top's repair needs that margin at the
+       tiles' inputs; not yet in the flow.
+     - open; runs/own_checks_timing_ir.rst
    * - T8
      - Each top ECO round routed every net again, 2.5 h.
      - medium

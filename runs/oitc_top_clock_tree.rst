@@ -247,3 +247,51 @@ database), so it was not kept. The enable still needs a tree with intermediate l
 registers placed at the flush pins.
 
 Not checked: any path into or out of a tile, and the banks' lead, which need the routed tile's views.
+
+Trees on the routed 1.4:1 tile's views (top-cts-10, top-cts-11)
+----------------------------------------------------------------
+
+The top was built through its clock tree on the views of the routed tile before its ECO
+(``build/oitc_tile_pre``, written from tile-route-05; the ECO then resized 15 cells inside the tile
+and changed no port). The tile's latency from those views is 245.2 ps at SS (225.9 to 264.6 ps)
+and 144.4 ps at FF. Each run was timed in the func mode of sign-off's constraints at SS with
+placement parasitics and propagated clocks, in a session of its own.
+
+top-cts-10 found two faults of the tree script:
+
+- 21 of the late flush registers had been placed past the control region's east edge and hung on
+  group 0's tap, 126 ps before the reference register, so ``flush_ready`` missed setup by 35.9 ps
+  at ``flush_data[16]``. Every register named by ``CTS_LATE_REGISTERS`` now hangs on the late
+  buffer wherever it stands; the worst flush path then had -1.1 ps, with no hold buffer on it.
+- The taps at both ends of the trunk were tuned to the mean (618.4 ps for group 7), but the tree
+  report after the last legalization gives 672.1 ps under group 7's tap (and 672.1 ps under group
+  0's in top-cts-11). That legalization moved cells by up to 29.1 um. Each tuning round now
+  legalizes before it measures.
+
+The banks led their tile's registers by 65.2 to 76.3 ps at FF and 118.7 to 137.8 ps at SS. Above
+136 ps the tile's earliest read-data arrival (60 ps) no longer holds, which is about 75 ps at FF, so
+the lead's target is now 67 ps at FF with a tolerance of 5 ps.
+
+top-cts-11 anchored the flush FIFO's read side (valid flag, count and read pointer, 25 registers)
+at ``flush_ready`` before global placement, to shorten the port's path, which ran 66 um up the
+control region to those registers and back. It made the port worse: with the registers beside the
+pin, hold repair put four buffers on the port's cone below the two nets that it must keep (about
+140 ps at SS), and ``flush_pixel[11]`` missed setup by 37.1 ps::
+
+    flush_ready (in) -> input30 -> _23294_ (INV) -> hold9380 -> hold9378 -> _23295_ (AO32)
+      -> hold9379 -> _23433_ (OR3) -> hold7952 -> _23435_ (OR3) -> _34736_ -> _34737_ -> D
+
+The anchors were taken out again. The port's setup and hold windows share one cone, and the
+capture on the late buffer (35 ps after the mean) that setup needs costs the same in hold, so
+item 3 of the closure work remains open at about 0 ps of setup before routing.
+
+============ ================================== ============= ============== ===============
+run          tree                               flush setup   hold, func SS  banks ahead, FF
+============ ================================== ============= ============== ===============
+top-cts-10   late registers in the control only -35.9 ps      +15.2 ps       65.2 to 76.3 ps
+(fixed)      every late register on its buffer  -1.1 ps       +15.2 ps
+top-cts-11   read side anchored at the pin      -37.1 ps      +12.5 ps       54.7 to 71.9 ps
+============ ================================== ============= ============== ===============
+
+Not checked: these trees were not routed, and the tile's views were those before its ECO.
+

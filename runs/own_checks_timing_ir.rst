@@ -179,6 +179,29 @@ hold at FF equals it (-12.2 ps): after the ECO, no path into or out of a tile is
 the top's own worst. Hold into the tiles at FF is still 4.7 ps short, a miss that sign-off at the
 top, which reads the tiles' views, does not show.
 
+Why the tile's views are kinder than flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's timing views leave out its 5% derates. ``write_timing_model`` writes each input's setup
+and hold constraint from the nominal delays, although the session that writes it has read the
+tile's SDC with its derates. At the top, the derates then apply only to the top's own cells and
+wires, and to the views' delay arcs, but not to the clock latency and input path inside a tile that
+a constraint stands for. Flat timing derates both. Measured on the routed tile before its ECO (the
+views of ``build/oitc_tile_pre``), with the tile's SDC and SPEF, from ``frag_depth[0]`` to
+``head_depth[0]``::
+
+    FF hold, falling data: capture clock 159.6 ps (late derate), hold 4.9 ps, input path 60.9 ps
+                           (early derate): 103.6 ps needed; the fast view's hold_rising: 92.7 ps
+    SS setup, falling data: input path 162.5 ps, capture clock 234.3 ps, setup 18.7 ps: -53.1 ps;
+                           the slow view's setup_rising: -69.3 ps
+
+With the derates set to 1.0 the same session gives 92.8 ps of hold, which is the view's figure. So a
+path into a tile is about 11 ps kinder in hold at FF and 16 ps kinder in setup at SS when timed on
+the views, 5% of the tile's clock latency and input path. That is the size and the direction of the
+miss into the tiles in own-flat-routed-03 (hold -4.7 ps flat, met at the top's sign-off). The top's
+repair needs that margin at the tiles' inputs: at least 11 ps of hold at FF and 16 ps of setup at
+SS, or views that carry the derated constraints. Neither is in the flow yet.
+
 Reserved M6 bands
 -----------------
 

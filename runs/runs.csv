@@ -87,3 +87,5 @@ tile-ir-after-02,oitc_tile,IR map,TT placement RC,,,,,,,,,"same netlist on the s
 tile-route-05,oitc_tile,detailed route,,,,,,0,,,,"tile-grt-09: 6548, 1174, 1038, 61, 8, 8, 0 markers in 45 min at 8 threads; 117,920 um of wire; extracted -11.3 ps setup on 60 endpoints, +7.0 ps hold"
 tile-eco-04,oitc_tile,ECO,SS+FF extracted,4.2,0.0,7.3,,0,,,,"tile-route-05: 15 cells resized (13 Vt swaps), 3 pin swaps, no buffer (RSZ-0074 on rebuffering in tile-eco-03); every net routed again on its guides, 43 min at 8 threads, 0 markers"
 tile-signoff-06,oitc_tile,sign-off,SS/TT/FF extracted,4.2,0.0,7.5,,0,2681,19369,,"whole run on tile-eco-04, -j 4 --record, 20 min: SIGNOFF PASS oitc_tile (28 passed); 64.3% utilization, IR 1.67 mV, 13.77 mW in the virus window; record oitc_tile_signoff.rst"
+top-cts-10,oitc_top,clock tree,SS placement RC (func),-35.9,-1266.8,15.2,,,,,0.0,"scratch on the routed tile's views before its ECO: 21 late flush registers on group 0's tap; -1.1 ps once every late register hung on its buffer; taps 0 and 7 at 672 ps after the last legalization; banks 65.2 to 76.3 ps ahead at FF, 118.7 to 137.8 at SS"
+top-cts-11,oitc_top,clock tree,SS placement RC (func),-37.1,-870.2,12.5,,,,,0.0,"top-cts-10 with the flush FIFO's read side anchored at flush_ready: four hold buffers on the port's cone; anchors taken out; banks 54.7 to 71.9 ps ahead at FF"

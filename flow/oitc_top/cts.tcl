@@ -447,7 +447,12 @@ dict for {region net} $tap_nets {
 set delay_count 0
 set phase tap
 set step $::env(CTS_DELAY_STEP_PS)
+# Each round is measured on legal places: legalized only after the last round, the delay buffers of
+# the taps at both ends of the trunk moved far enough to put those taps 50 ps late (top-cts-11).
+set_placement_padding -global -left 1 -right 1
 for {set round 1} {$round <= 16} {incr round} {
+  global_connect
+  detailed_placement
   estimate_parasitics -placement
   set means [tree_means]
   puts "CTS round $round phase $phase: [dict size $means] means, gated [lmap key [dict keys $means] { expr {[string match gated* $key] ? $key : [continue]} }]"
@@ -480,7 +485,8 @@ for {set round 1} {$round <= 16} {incr round} {
     }
     set steps [expr {int(round(($target - $now) / ($kind eq "bank" ? $::env(CTS_BANK_STEP_PS) : $step)))}]
     puts [format "CTS round %d %-48s arrival %6.1f target %6.1f ps" $round $name $now $target]
-    if {abs($target - $now) <= $::env(CTS_TOLERANCE_PS) || $steps == 0} continue
+    set tolerance [expr {$kind eq "bank" ? $::env(CTS_BANK_TOLERANCE_PS) : $::env(CTS_TOLERANCE_PS)}]
+    if {abs($target - $now) <= $tolerance || $steps == 0} continue
     set input [input_of $name $kind]
     set inst [$input getInst]
     if {$steps > 0} {

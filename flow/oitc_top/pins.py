@@ -101,45 +101,5 @@ with open(os.path.join(os.environ["B"], "reports", "pin_order.txt"), "w") as rep
 
 # python's binding refuses FIXED
 design.evalTclString("foreach bterm [[ord::get_db_block] getBTerms] { foreach pin [$bterm getBPins] { $pin setPlacementStatus FIXED } }")
-
-# flush FIFO's read side at the flush pins
-# flush_ready must load the output register in the cycle it is seen, through the FIFO's valid flag,
-# count and read pointer. Placement had put those 66 um from the pin, so the port's path ran up the
-# control region and back. They stand FIRM in the rows above the pin, a scan flop's width apart, and
-# global placement draws the enable logic between them and the pin.
-anchor_patterns = os.environ.get("PINS_ANCHOR_REGISTERS", "").split()
-if anchor_patterns:
-    import fnmatch
-    anchor_pin = block.findBTerm(os.environ["PINS_ANCHOR_PIN"]).getBPins()[0].getBBox()
-    anchors = sorted((inst for inst in block.getInsts()
-                      if inst.getMaster().isSequential()
-                      and any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in anchor_patterns)),
-                     key=lambda inst: inst.getName())
-    if not anchors:
-        raise SystemExit("pins: no register matches PINS_ANCHOR_REGISTERS")
-    pitch = int(float(os.environ["PINS_ANCHOR_PITCH_UM"]) * scale)
-    rows = sorted(block.getRows(), key=lambda row: row.getOrigin()[1])[int(os.environ["PINS_ANCHOR_FIRST_ROW"]):]
-    taken = [inst.getBBox() for inst in block.getInsts() if inst.isPlaced()]
-    slots = []
-    for row in rows:
-        site = row.getSite().getWidth()
-        row_box = row.getBBox()
-        x = (anchor_pin.xMin() - len(anchors) * pitch // 4 - row_box.xMin()) // site * site + row_box.xMin()
-        if x < row_box.xMin():
-            continue
-        while len(slots) < len(anchors) and x + pitch <= row_box.xMax() and len([1 for slot in slots if slot[1] == row]) < len(anchors) // 2 + 1:
-            clear = all(box.xMax() <= x or box.xMin() >= x + pitch or box.yMax() <= row_box.yMin()
-                        or box.yMin() >= row_box.yMax() for box in taken)
-            if clear:
-                slots.append((x, row))
-            x += pitch if clear else site
-        if len(slots) == len(anchors):
-            break
-    for inst, (x, row) in zip(anchors, slots):
-        inst.setOrient(row.getOrient())
-        inst.setLocation(x, row.getOrigin()[1])
-        inst.setPlacementStatus("FIRM")
-    print(f"PINS anchored {len(anchors)} registers at {os.environ['PINS_ANCHOR_PIN']}, rows from y "
-          f"{slots[0][1].getOrigin()[1] / scale:.3f} um")
 print(f"PINS placed {sum(1 for _ in block.getBTerms())}")
 save(design)

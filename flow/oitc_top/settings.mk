@@ -47,12 +47,6 @@ export FLOORPLAN_BANK_PIN_MAP = rd_out:rdata wd_in:wdata addr_in:addr we_in:we c
 export PINS_SCRIPT = flow/oitc_top/pins.py
 export PINS_LENGTH_UM = 0.256
 export PINS_CORNER_UM = 2.0
-# the flush FIFO's read side at flush_ready, so that the port's path to the flush output register stays
-# at the pin (see the pins script)
-export PINS_ANCHOR_PIN = flush_ready
-export PINS_ANCHOR_REGISTERS = u_flush.output_valid* u_flush.u_fifo.count* u_flush.u_fifo.read_pointer* flush_last*
-export PINS_ANCHOR_PITCH_UM = 1.512
-export PINS_ANCHOR_FIRST_ROW = 4
 
 # power grid: the tile's reserved M6 bands, from the tile's own settings
 export GRID_SCRIPT = flow/oitc_top/grid.tcl
@@ -96,10 +90,12 @@ export CTS_TOLERANCE_PS = 8
 # Tuned at SS to 70 ps, the lead shrank to 31 to 44 ps at FF (top-cts-05), where delay buffers are
 # quicker and the wire is not, so the lead is tuned at FF with that corner's delay-buffer step.
 # Tuned to 70 ps, the lead reached 76.3 ps at FF and 137.8 ps at SS (top-cts-10), over the 136 ps that
-# the tile's earliest read-data arrival allows at any corner.
-export CTS_BANK_AHEAD_PS = 65
+# the tile's earliest read-data arrival allows at any corner, which is about 75 ps at FF. The target
+# sits in the middle of 60 to 75 ps, with half a delay buffer's step either way.
+export CTS_BANK_AHEAD_PS = 67
 export CTS_BANK_CORNER = fast
 export CTS_BANK_STEP_PS = 10
+export CTS_BANK_TOLERANCE_PS = 5
 export CTS_SETUP_MARGIN_PS = 0
 # Routing took up to 38 ps of hold at FF from the tree's repair at a margin of 0 (top-signoff-01,
 # outside the banks), so the tree repairs hold with the tile's margin.
