@@ -186,8 +186,11 @@ cases. The T rows give the state at the runs that they name.
      - high
      - The output register is clocked 35 ps after the control mean, and hold
        repair leaves ``flush_ready``'s nets alone. A hand-built enable tree was
-       slower than placement's and was not kept.
-     - open: the top is not yet rebuilt on the new tile
+       slower than placement's and was not kept. On the new tile's views,
+       every late register now hangs on the late buffer (-1.1 ps before
+       routing); the FIFO's read side anchored at the pin drew hold buffers
+       onto the port's cone and was not kept.
+     - open: top-cts-10, top-cts-11
    * - T4
      - The ECO's shift session repaired hold on paths that carry no data in
        shift, among them ``flush_ready``.
@@ -205,8 +208,10 @@ cases. The T rows give the state at the runs that they name.
      - The banks' 60 to 80 ps lead held at FF only and was 110 ps at SS.
      - medium
      - The range is stated at FF, and the SS budgets take the lead as built
-       (R8a).
-     - open: the top's tree on the new tile
+       (R8a). The tile's read data now also needs a lead under 136 ps at every
+       corner, so the lead is tuned to 67 ps at FF within 5 ps, with each
+       tuning round measured after legalization.
+     - open: top-cts-10, not yet run with the new tuning
    * - T7
      - Flat timing into the tiles was worse than the top's sign-off on the
        tile's views (hold -4.7 ps, setup -7.7 ps).

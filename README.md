@@ -91,15 +91,17 @@ Closed:
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 - the top on the signed-off tile: its tree now hangs every late flush
-  register on the late buffer, anchors the flush FIFO's read side at
-  `flush_ready` and tunes the banks' lead to 65 ps at FF, but none of this has
-  been routed; the route, the ECO with its narrowed shift session and its
-  incremental route (which now clears the guides of the nets it keeps), and
-  the top's sign-off;
+  register on the late buffer, measures each tuning round after legalization
+  and tunes the banks' lead to 67 ps at FF within 5 ps, but none of this has
+  been routed; `flush_ready` stood at -1.1 ps of setup before routing
+  (top-cts-10), against the 20 ps that the closure work asks for; the route,
+  the ECO with its narrowed shift session and its incremental route (which
+  now clears the guides of the nets it keeps), and the top's sign-off;
 - the top's timing and clocks as last signed off (top-signoff-03), the banks'
   lead, which must also stay under 136 ps at every corner for the tile's
-  read data, and flat timing, with the difference between the tile's views
-  and flat timing not yet found;
+  read data, and flat timing: the tile's views carry its nominal
+  constraints, about 11 ps kinder in hold at FF and 16 ps in setup at SS than
+  flat timing, and the top's repair does not yet keep that margin;
 - the tile's two surviving mutants (15 and 107), which have no test yet;
 - the incremental ECO route, which on the tile overlaid new wires on kept
   ones, so the tile's ECO still routes every net again;
