@@ -210,8 +210,9 @@ cases. The T rows give the state at the runs that they name.
      - The range is stated at FF, and the SS budgets take the lead as built
        (R8a). The tile's read data now also needs a lead under 136 ps at every
        corner, so the lead is tuned to 67 ps at FF within 5 ps, with each
-       tuning round measured after legalization.
-     - open: top-cts-10, not yet run with the new tuning
+       tuning round measured after legalization: 62.1 to 71.5 ps at FF and
+       109.0 to 127.6 ps at SS after the tree, not yet after routing.
+     - top-cts-13
    * - T7
      - Flat timing into the tiles was worse than the top's sign-off on the
        tile's views (hold -4.7 ps, setup -7.7 ps).

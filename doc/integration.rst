@@ -155,12 +155,12 @@ mean clock.
      - not recorded
      - not recorded
    * - banks ahead of their tile's registers
-     - 109.6 to 113.8 ps (top-cts-09)
+     - 109.0 to 127.6 ps (top-cts-13)
      - not recorded
-     - 62.0 to 65.7 ps (top-cts-09)
+     - 62.1 to 71.5 ps (top-cts-13)
 
-The bank lead was measured after the clock tree and not again after routing
-and the ECO. At SS it is about 30 ps over the range, which is open.
+The bank lead was measured after the clock tree, on placement parasitics,
+and not yet after routing.
 
 Resets
 ======

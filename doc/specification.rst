@@ -440,8 +440,8 @@ The bank drivers are tuned at the fast corner instead, where hold at the macro
 inputs binds, so that each bank's clock leads its tile's registers by 60 to
 80 ps at FF (design review R8). The range is stated at FF only. The lead is
 made of buffer delay, which is slower at SS, so the same tree leads by about
-110 ps there. In top-cts-09 the banks lead by 62.0 to 65.7 ps at FF and by
-109.6 to 113.8 ps at SS. At SS the request and read-data paths must meet setup
+110 ps there. In top-cts-13 the banks lead by 62.1 to 71.5 ps at FF and by
+109.0 to 127.6 ps at SS. At SS the request and read-data paths must meet setup
 with the lead as built, and their budgets are derived under Timing budgets.
 
 Resets alone and together
@@ -570,7 +570,7 @@ keeps the period less the uncertainty and the budget (909 - 27 - budget).
      - 600 ps
      - 282 ps
      - one mux level at the top (about 40 ps), wire (20 ps), macro setup with
-       derate (55 ps), the bank's lead as built at SS (up to 113.8 ps) with
+       derate (55 ps), the bank's lead as built at SS (up to 127.6 ps) with
        the derate on its clock branches (about 20 ps), and margin
    * - ``tile_hold``, ``tile_threshold``, ``tile_idle``
      - 600 ps
@@ -611,11 +611,11 @@ read-data path.
    :header-rows: 1
 
    * - corner
-     - lead of each bank over its tile's registers (top-cts-09)
+     - lead of each bank over its tile's registers (top-cts-13)
    * - FF
-     - 62.0 to 65.7 ps
+     - 62.1 to 71.5 ps
    * - SS
-     - 109.6 to 113.8 ps
+     - 109.0 to 127.6 ps
 
 On the top routed on this tree (top-route-04), flat timing gives the paths out
 of the tiles +11.9 ps of hold at FF (own-flat-routed-02).
@@ -624,8 +624,8 @@ At SS both paths must meet setup with the lead as built. The budgets below
 start from the period less the setup uncertainty (909 - 27 = 882 ps). The
 request path takes the largest lead at SS and the read-data path the smallest.
 Sign-off's 5% derate on the two clock branches below their common tap costs
-about 20 ps more, since the tile's branch alone has 218.0 ps of latency at SS
-in its routed views (top-cts-09). The macro's figures come from its Liberty
+about 25 ps more, since the tile's branch alone has 245.4 ps of latency at SS
+in its routed views (top-cts-13). The macro's figures come from its Liberty
 (``fakeram7_256x256``), which is a typical-only model, with the 10% derate, so
 every budget here is an estimate.
 
@@ -639,11 +639,11 @@ every budget here is an estimate.
      - 882 ps
      - 882 ps
    * - bank lead at SS
-     - 113.8 ps less, since the macro captures early
-     - 109.6 ps more, since the macro launches early
+     - 127.6 ps less, since the macro captures early
+     - 109.0 ps more, since the macro launches early
    * - derate on the clock branches
-     - about 20 ps less
-     - about 20 ps less
+     - about 25 ps less
+     - about 25 ps less
    * - macro
      - setup 50 ps, 55 ps with derate
      - clock to output 218 ps, 240 ps with derate
@@ -651,14 +651,14 @@ every budget here is an estimate.
      - counted in the top's share
      - about 20 ps
    * - left for the rest of the path
-     - 693 ps from the launching register's clock pin to the macro pin
-     - 712 ps from the tile's pin to its register
+     - 674 ps from the launching register's clock pin to the macro pin
+     - 706 ps from the tile's pin to its register
    * - the tile's budget
      - 282 ps from its register to its pin
      - 582 ps from its pin to its register
    * - margin
-     - 411 ps for the mux and wire in the bank column, which need about 60 ps
-     - about 130 ps
+     - 392 ps for the mux and wire in the bank column, which need about 60 ps
+     - about 125 ps
 
 The condition at SS, for every bank with its own lead as built, is:
 
@@ -672,11 +672,11 @@ register, or the top's owner, engine or BIST register in the group) to the
 macro pin, and the tile path from the tile's pin to its register, including
 that register's setup. A larger lead helps only the read-data path, so the
 request path bounds it. With the tile's 282 ps and about 60 ps in the bank
-column, a tile's requests miss only above a lead of about 465 ps at SS. The
+column, a tile's requests miss only above a lead of about 460 ps at SS. The
 requests from the top's own registers are checked by timing analysis at SS on
 the built tree. The lead also takes from the hold of the read data, which
-reaches the tile 130.5 ps after its registers' mean clock at FF (218 ps less
-10%, less 65.7 ps) and 82.4 ps after it at SS (less 113.8 ps). The tile's
+reaches the tile 124.7 ps after its registers' mean clock at FF (218 ps less
+10%, less 71.5 ps) and 68.6 ps after it at SS (less 127.6 ps). The tile's
 earliest read-data arrival of 60 ps holds while every bank leads by less than
 136 ps at every corner.
 

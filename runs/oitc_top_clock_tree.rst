@@ -295,3 +295,53 @@ top-cts-11   read side anchored at the pin      -37.1 ps      +12.5 ps       54.
 
 Not checked: these trees were not routed, and the tile's views were those before its ECO.
 
+Tree on the signed-off tile's views (top-cts-13, top-grt-06)
+-------------------------------------------------------------
+
+The top was then built from synthesis on the views of the signed-off tile (tile-signoff-06), whose
+latency is 245.4 ps at SS and 144.1 ps at FF, with every late register on the late buffer, each
+tuning round legalized before it is measured, and the banks tuned to 67 ps at FF within 5 ps.
+
+The first of these trees (top-cts-12) did not finish its tuning. With legal places measured each
+round, a few of the FIFO slot gates swung by one delay buffer (about 18 ps) from round to round, so
+the gate phase never ended and the banks were never tuned in 16 rounds. A phase now ends after six
+rounds even if something still changes. In top-cts-13 the taps, the gate phase and the bank phase
+took 3, 6 and 3 rounds::
+
+    CTS region late outside the control region: 19 registers on its tap
+    CTS far sinks: 84 moved to a nearer tap leaf, 101 buffers
+    CTS delay buffers: 252
+    mean clock arrival 615.1413495880212 ps slow, 403.46621706951225 ps fast
+    [INFO RSZ-0032] Inserted 1122 hold buffers.
+
+The means under the nine taps lie between 606.6 and 621.7 ps at SS, the late flush registers at
+647.0 ps (29.4 ps after the control tap), and each group's synchronizer buffer within 13 ps of its
+group's tap. The banks lead their tile's registers by 62.1 to 71.5 ps at FF and by 109.0 to
+127.6 ps at SS, inside 60 to 80 ps at FF and under 136 ps at every corner.
+
+Timed in the func mode of sign-off's constraints on the global-routed database with placement
+parasitics (SS for setup, FF for hold, a session each), the worst setup is -4.8 ps at
+``flush_last`` from ``flush_ready`` (TNS -5.3 ps, two endpoints) and the worst hold -0.7 ps at
+``u_flush.output_valid``, on the port's own net that hold repair leaves alone. Paths into the tiles
+have +6.3 ps of hold on the views, which is about 5 ps short of flat timing by the views' optimism
+(see the flat timing record). Global route ends with 1,500 units of overflow (373 on M2, 294 on M4,
+384 on M6 and 372 on M7), most of it one or two tracks over along the chain buses in the bank
+columns.
+
+The flush path shows why 20 ps is hard to find there. The register that stands at the mean and
+carries ``flush_ready``'s budget is in group 0's chain (668.1 ps, late derate), and the capturing
+register is on the late buffer (600.4 ps, early derate): the two clock paths part at the trunk's
+root, so the 5% derates on about 585 and 526 ps of separate tree cost about 55 ps, more than the 29
+ps by which the late registers follow the mean. The port's own path is 341 ps, from the pin through
+the valid flag's logic (``_23294_``, ``_23295_``) and the enable's buffers to ``flush_last``.
+
+=========== ============= ============= =================== ================== =========
+run         flush setup   hold, func FF banks ahead, FF     banks ahead, SS    overflow
+=========== ============= ============= =================== ================== =========
+top-cts-10  -1.1 ps       +15.2 ps      65.2 to 76.3 ps     118.7 to 137.8 ps
+top-grt-06  -4.8 ps       -0.7 ps       62.1 to 71.5 ps     109.0 to 127.6 ps  1,500
+=========== ============= ============= =================== ================== =========
+
+Not done: the detailed route, since global route did not end without overflow and the flush port
+and the tiles' inputs lack their margins; the ECO; the top's sign-off.
+

@@ -89,3 +89,6 @@ tile-eco-04,oitc_tile,ECO,SS+FF extracted,4.2,0.0,7.3,,0,,,,"tile-route-05: 15 c
 tile-signoff-06,oitc_tile,sign-off,SS/TT/FF extracted,4.2,0.0,7.5,,0,2681,19369,,"whole run on tile-eco-04, -j 4 --record, 20 min: SIGNOFF PASS oitc_tile (28 passed); 64.3% utilization, IR 1.67 mV, 13.77 mW in the virus window; record oitc_tile_signoff.rst"
 top-cts-10,oitc_top,clock tree,SS placement RC (func),-35.9,-1266.8,15.2,,,,,0.0,"scratch on the routed tile's views before its ECO: 21 late flush registers on group 0's tap; -1.1 ps once every late register hung on its buffer; taps 0 and 7 at 672 ps after the last legalization; banks 65.2 to 76.3 ps ahead at FF, 118.7 to 137.8 at SS"
 top-cts-11,oitc_top,clock tree,SS placement RC (func),-37.1,-870.2,12.5,,,,,0.0,"top-cts-10 with the flush FIFO's read side anchored at flush_ready: four hold buffers on the port's cone; anchors taken out; banks 54.7 to 71.9 ps ahead at FF"
+top-cts-12,oitc_top,clock tree (stopped),,,,,,,,,0.0,"signed-off tile's views, each tuning round legalized first: FIFO slot gates swung by one delay buffer each round, the bank phase never ran in 16 rounds; stopped"
+top-cts-13,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"top-cts-12 with six rounds at most a phase: taps 606.6 to 621.7 ps at SS, late registers 647.0 ps, banks 62.1 to 71.5 ps ahead at FF and 109.0 to 127.6 ps at SS; 1122 hold buffers"
+top-grt-06,oitc_top,global route,SS/FF placement RC (func),-4.8,-5.3,-0.7,1500,,86514,,0.0,"top-cts-13; flush_last from flush_ready -4.8 ps, output_valid hold -0.7 ps; tile inputs +6.3 ps hold on the views; overflow 373 M2, 294 M4, 384 M6, 372 M7; not routed"

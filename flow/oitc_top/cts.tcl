@@ -450,7 +450,10 @@ set step $::env(CTS_DELAY_STEP_PS)
 # Each round is measured on legal places: legalized only after the last round, the delay buffers of
 # the taps at both ends of the trunk moved far enough to put those taps 50 ps late (top-cts-11).
 set_placement_padding -global -left 1 -right 1
-for {set round 1} {$round <= 16} {incr round} {
+# A phase ends when nothing changes or after six rounds: with legal places measured each round, a
+# few gates swing by one delay buffer between rounds and held the bank phase off (top-cts-12).
+set phase_rounds 0
+for {set round 1} {$round <= 20} {incr round} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
@@ -516,7 +519,9 @@ for {set round 1} {$round <= 16} {incr round} {
       }
     }
   }
-  if {!$changed} {
+  incr phase_rounds
+  if {!$changed || $phase_rounds >= 6} {
+    set phase_rounds 0
     switch $phase {
       tap { set phase {gate tile late sync} }
       bank { break }

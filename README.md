@@ -45,7 +45,7 @@ figures are in `runs/signoff.csv`.
 | core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +4.2 ps at SS, hold +7.5 ps at FF, both modes, extracted; `SIGNOFF PASS oitc_tile` | tile-signoff-06 |
 | core clock, top | the same, and 2.5 ns on the fabric clock | setup -41.2 ps at SS (261 endpoints, worst from `flush_ready`), hold -12.2 ps at FF (1 endpoint), on the earlier tile (open) | top-signoff-03 |
 | tile clock tree | balanced across its clock gates | branch means within 17.2 ps at SS and 9.9 ps at FF (90.0 and 48.2 ps as built); colour and depth loops launch within 8.3 ps of their capture (about 40 ps late before); 381 hold buffers, 224 behind input ports and 101 on scan paths (3,316 before) | tile-cts-05, tile-grt-09 |
-| banks ahead of the tile registers | 60 to 80 ps at FF, setup at SS with the lead as built | 62.0 to 65.7 ps at FF, 109.6 to 113.8 ps at SS, on the earlier tile (open) | top-cts-09 |
+| banks ahead of the tile registers | 60 to 80 ps at FF, setup at SS with the lead as built | 62.1 to 71.5 ps at FF, 109.0 to 127.6 ps at SS, on the signed-off tile's views after the top's tree (placement parasitics, not routed) | top-cts-13 |
 | throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-03 |
 | tile size | about 22,000 cells | 16,760 synthesized, 19,369 placed in the final layout | tile-signoff-06 |
 | top's own size | about 13,000 cells; corrected to about 29,300 (specification, Cell estimates) | 29,291 synthesized; 33,845 in the final layout on the earlier tile | top-signoff-03, top-eco-04 |
