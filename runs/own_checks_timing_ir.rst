@@ -202,6 +202,14 @@ miss into the tiles in own-flat-routed-03 (hold -4.7 ps flat, met at the top's s
 repair needs that margin at the tiles' inputs: at least 11 ps of hold at FF and 16 ps of setup at
 SS, or views that carry the derated constraints. Neither is in the flow yet.
 
+In flat timing each constraint grows by 5% of the tile's clock latency plus its input path, so the
+margin is additive. OpenSTA's ``set_timing_derate -cell_check`` on a tile instance scales the
+view's constraint instead: a probe on the top's placed database (``group[0].u_tile/frag_depth[0]``,
+SS views) moved hold slack from +160.3 to +134.0 ps with ``-early 1.2`` and setup slack from +277.9
+to +292.1 ps with ``-late 1.2`` (to +263.8 ps with ``-late 0.8``). The early factor therefore acts on
+hold and the late factor on setup, in proportion to each pin's constraint, whose sign differs from
+pin to pin in setup. It can stand in for the hold margin only.
+
 Reserved M6 bands
 -----------------
 
