@@ -219,9 +219,10 @@ cases. The T rows give the state at the runs that they name.
      - medium
      - Cause found: the tile's views are written without its 5% derates,
        so a path into a tile is about 11 ps kinder in hold at FF and 16 ps
-       in setup at SS than flat. The top's repair needs that margin at the
-       tiles' inputs; not yet in the flow.
-     - open; runs/own_checks_timing_ir.rst
+       in setup at SS than flat. The top's hold repair scales the tiles'
+       hold constraints by 1.14 (+12.2 ps at the tiles' inputs on the views);
+       the setup margin is not yet in the flow.
+     - open; top-grt-07, runs/own_checks_timing_ir.rst
    * - T8
      - Each top ECO round routed every net again, 2.5 h.
      - medium

@@ -126,7 +126,11 @@ depths.
 
 ``fragN_ready`` is low while ``rst_n`` is asserted, during the automatic clear
 after reset, during BIST, CLEAR and FLUSH, and whenever the tile's skid buffer
-is full. With ready low the fragment waits at the port.
+is full. With ready low the fragment waits at the port. When a CLEAR or
+FLUSH ends while fragments stream to every port, each ``fragN_ready`` rises
+one cycle after that of port N-1, and the port takes one fragment, holds
+ready low for one cycle and then takes one fragment a cycle (the
+specification, Bank ownership).
 
 Flush port
 ----------

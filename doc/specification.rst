@@ -294,6 +294,12 @@ and both write buffers are empty. It falls after ``tile_hold`` falls, before
 issue resumes. ``tile_idle`` is low in reset, and the top holds ``tile_hold``
 high in reset and through the automatic clear.
 
+With the skid buffer empty, ``frag_ready`` rises in the cycle after
+``tile_hold`` falls, one cycle before issue resumes. A tile that stopped with a
+fragment waiting in I therefore takes one fragment, holds ``frag_ready`` low
+for one cycle while the waiting fragment issues, and then takes one fragment a
+cycle.
+
 Throughput
 ----------
 
@@ -312,8 +318,10 @@ clear/flush engine, then the tile. A central state machine in
 ``oitc_bank_sched`` raises the hold of all eight tiles, waits until every
 ``tile_idle`` has risen, grants the banks to BIST or the engine, and after the
 owner's last write has been captured lowers the hold and waits until every
-``tile_idle`` has fallen. The top holds every tile in reset and from the release
-of ``rst_n`` until the automatic clear or BIST has finished.
+``tile_idle`` has fallen. The hold reaches each group one cycle after the group
+before it, so the tiles resume one cycle apart, group 0 first. The top holds
+every tile in reset and from the release of ``rst_n`` until the automatic clear
+or BIST has finished.
 
 The owner mux of each bank (``oitc_bank_mux``) sits in the bank column beside
 the bank. Its owner registers switch only while the tile is idle, and the mux
@@ -827,7 +835,8 @@ Verification
 The testbench drives the top at its ports and checks every flushed record,
 register response and pin against a model of this specification. Sign-off
 also runs it against mutants of the RTL. Two mutants of sign-off's default
-draw change nothing that is seen at the ports, so no test can catch them.
+draw at the top and one of the tile's draw change nothing that is seen at the
+ports, so no test can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -853,6 +862,15 @@ draw change nothing that is seen at the ports, so no test can catch them.
        the same pixel in between. The engine writes an empty record behind
        each read in the next cycle, and a BIST read writes the background
        that it expects.
+   * - the test enable of bank 1's write-data clock gate in a tile stuck at
+       1 (tile draw, 15)
+     - The bank's write-data register then loads in every cycle instead of
+       only in a write slot. The macro takes its data pins only in a cycle in
+       which ``ce`` and ``we`` are both high, and in that cycle the register
+       holds the word that it loaded at the end of the write slot, as with a
+       working gate. Every write therefore stores the same word. Only the
+       data pins change between writes, which costs power but changes no
+       read, record or flushed word.
 
 Cell estimates
 ==============

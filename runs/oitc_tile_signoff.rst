@@ -89,6 +89,15 @@ The mutants check passed with two survivors, which still have no test that catch
 - survivor 15: the test enable of bank 0's read gate stuck at 1 at the write gate of bank 1;
 - survivor 107 (control): ``~tile_idle`` stuck at 1 in the hazard unit's issue enable.
 
+The bench's ``flush_stream`` run now ends with a FLUSH written while every port streams, and checks
+that each tile resumes with one fragment, a one-cycle pause and then one fragment a cycle, one cycle
+after the tile before it, and that every fragment lands in exactly one of the two flushes. Mutant
+107 takes its second fragment a cycle early on all eight tiles and fails it. ``signoff run
+signoff/oitc_tile.toml --only mutants`` on that bench (tile-mutants-01, outside the flow's build
+folder) caught 29 of 30 and 20 of 20 in control. Survivor 15 changes only bank 1's write-data pins
+between writes, which no port shows, and the specification's Verification section says why. The
+whole tile sign-off was not run again on that bench.
+
 Not checked: the deck ran on 36 of the 48 windows of the die, and the tile's hold at the top against
 these views, which the top's own runs judge.
 

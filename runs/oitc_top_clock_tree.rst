@@ -342,6 +342,25 @@ top-cts-10  -1.1 ps       +15.2 ps      65.2 to 76.3 ps     118.7 to 137.8 ps
 top-grt-06  -4.8 ps       -0.7 ps       62.1 to 71.5 ps     109.0 to 127.6 ps  1,500
 =========== ============= ============= =================== ================== =========
 
+Hold margin at the tiles' inputs (top-cts-14, top-grt-07)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair in the tree stage, and in the ECO's sessions, now scales the tiles' hold constraints
+by 1.14 while it runs (``CTS_TILE_HOLD_DERATE``), which adds at least the 11 ps by which flat
+timing's derates exceed the views at FF (see the flat timing record). Nothing else changed, and
+the flush paths kept their figures::
+
+    hold repair scales the hold checks of 8 tiles by 1.14
+    [INFO RSZ-0032] Inserted 1625 hold buffers.
+    worst hold at a tile input: 12.172985 ps at group[2].u_tile/frag_valid    (FF, on the views)
+
+=========== ============= ============= ================= ============ =========
+run         flush setup   hold, func FF tile inputs, hold hold buffers overflow
+=========== ============= ============= ================= ============ =========
+top-grt-06  -4.8 ps       -0.7 ps       +6.3 ps           1,122        1,500
+top-grt-07  -4.8 ps       -0.7 ps       +12.2 ps          1,625        1,576
+=========== ============= ============= ================= ============ =========
+
 Not done: the detailed route, since global route did not end without overflow and the flush port
-and the tiles' inputs lack their margins; the ECO; the top's sign-off.
+lacks its margin; the ECO; the top's sign-off; flat timing on this tree.
 

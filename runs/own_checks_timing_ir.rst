@@ -208,7 +208,8 @@ view's constraint instead: a probe on the top's placed database (``group[0].u_ti
 SS views) moved hold slack from +160.3 to +134.0 ps with ``-early 1.2`` and setup slack from +277.9
 to +292.1 ps with ``-late 1.2`` (to +263.8 ps with ``-late 0.8``). The early factor therefore acts on
 hold and the late factor on setup, in proportion to each pin's constraint, whose sign differs from
-pin to pin in setup. It can stand in for the hold margin only.
+pin to pin in setup. It can stand in for the hold margin only, and the top's hold repair now uses
+it (top-cts-14). The setup margin into the tiles is still missing.
 
 Reserved M6 bands
 -----------------

@@ -92,3 +92,6 @@ top-cts-11,oitc_top,clock tree,SS placement RC (func),-37.1,-870.2,12.5,,,,,0.0,
 top-cts-12,oitc_top,clock tree (stopped),,,,,,,,,0.0,"signed-off tile's views, each tuning round legalized first: FIFO slot gates swung by one delay buffer each round, the bank phase never ran in 16 rounds; stopped"
 top-cts-13,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"top-cts-12 with six rounds at most a phase: taps 606.6 to 621.7 ps at SS, late registers 647.0 ps, banks 62.1 to 71.5 ps ahead at FF and 109.0 to 127.6 ps at SS; 1122 hold buffers"
 top-grt-06,oitc_top,global route,SS/FF placement RC (func),-4.8,-5.3,-0.7,1500,,86514,,0.0,"top-cts-13; flush_last from flush_ready -4.8 ps, output_valid hold -0.7 ps; tile inputs +6.3 ps hold on the views; overflow 373 M2, 294 M4, 384 M6, 372 M7; not routed"
+top-cts-14,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"top-cts-13 with the tiles' hold constraints scaled by 1.14 during hold repair; 1625 hold buffers"
+top-grt-07,oitc_top,global route,SS/FF placement RC (func),-4.8,-5.3,-0.7,1576,,86551,,0.0,"top-cts-14; tile inputs +12.2 ps hold at FF on the views (+6.3 in top-grt-06); flush and output_valid as top-grt-06; not routed"
+tile-mutants-01,oitc_tile,mutants,,,,,,,,,,"signoff --only mutants with the bench's release check inside flush_stream: 29 of 30, control 20 of 20; survivor 107 caught, 15 cannot be seen at the ports (specification, Verification)"

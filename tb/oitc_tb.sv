@@ -211,6 +211,7 @@ module oitc_tb;
   int unsigned  model_threshold = THRESHOLD_RESET;
   int unsigned  code_table [256];
   fragment_t    accept_log [TILES][$];
+  longint       accept_cycle [TILES][$];
 
   initial begin
     /* verilator unroll_disable */
@@ -287,6 +288,7 @@ module oitc_tb;
     /* verilator unroll_disable */
     for (int tile = 0; tile < TILES; tile++) begin
       accept_log[tile].delete();
+      accept_cycle[tile].delete();
     end
   endfunction
 
@@ -313,6 +315,7 @@ module oitc_tb;
     end
     model_record[index] = apply_fragment(model_record[index], fragment.depth, fragment.rgba, model_threshold);
     accept_log[tile].push_back(fragment);
+    accept_cycle[tile].push_back(core_cycle);
     fragments_accepted++;
   endfunction
 
@@ -368,6 +371,8 @@ module oitc_tb;
   logic [255:0] flush_captured [PIXELS];
   bit           flush_offered = 1'b0;
   logic [268:0] flush_offer;
+  longint       flush_first_cycle = 0;
+  longint       flush_last_cycle = 0;
 
   always @(posedge clk) begin
     case (flush_ready_mode)
@@ -412,8 +417,12 @@ module oitc_tb;
           records_checked++;
         end
         model_record[flush_pixel] = EMPTY_RECORD;
+        if (flush_pixel == 12'd0) begin
+          flush_first_cycle = core_cycle;
+        end
         flush_next = flush_pixel + 1;
         if (flush_last) begin
+          flush_last_cycle = core_cycle;
           flushes_done++;
           flush_expected = 1'b0;
           flush_next = 0;
@@ -1348,6 +1357,7 @@ module oitc_tb;
     end
     model_clear();
     clear_while_streaming();
+    release_after_flush("release after FLUSH");
   endtask
 
   // CLEAR written while tiles 6 and 7 stream runs of one to three fragments per pixel and the other tiles
@@ -1457,6 +1467,100 @@ module oitc_tb;
       end
     end
     model_clear();
+  endtask
+
+  // FLUSH written while every port streams one fragment per pixel on alternating banks, so each tile stops with
+  // a fragment waiting behind its port. After the release frag_ready rises a cycle before tile_idle falls, and the
+  // waiting fragment may issue only then, so the port takes one fragment, pauses a cycle and takes one a cycle.
+  task automatic release_after_flush(input string what);
+    logic [255:0] first [PIXELS];
+    logic [255:0] single;
+    logic [8:0]   pixel;
+    longint       taken;
+    longint       returned;
+    longint       resume [3];
+    longint       previous;
+    int           flushes_before;
+    int           cut;
+    int           resumed;
+    model_clear();
+    /* verilator unroll_disable */
+    for (int tile = 0; tile < TILES; tile++) begin
+      /* verilator unroll_disable */
+      for (int count = 0; count < 512; count++) begin
+        push_fragment(tile, 9'(count * 197), {9'b0_0111_1111, 10'($urandom), 13'(count)}, random_colour());
+      end
+    end
+    wait_core_cycles($urandom_range(200, 100));
+    if (frag_valid != '1) begin
+      error($sformatf("%s: not every port was streaming when FLUSH was written", what));
+    end
+    flush_ready_mode = READY_HIGH;
+    flush_capture = 1'b1;
+    flushes_before = flushes_done;
+    start_flush(what);
+    finish_flush(flushes_before, what);
+    taken = flush_first_cycle;
+    returned = flush_last_cycle;
+    first = flush_captured;
+    wait_ports_drained();
+    flush_and_capture({what, ", second FLUSH"}, READY_HIGH);
+
+    // each pixel takes one fragment, so a fragment is either in the first flush or in the second
+    previous = 0;
+    /* verilator unroll_disable */
+    for (int tile = 0; tile < TILES; tile++) begin
+      cut = 0;
+      resumed = 0;
+      /* verilator unroll_disable */
+      for (int index = 0; index < 512; index++) begin
+        cut += layer_count(first[tile*512 + index]);
+      end
+      if (accept_log[tile].size() != 512) begin
+        error($sformatf("%s: tile %0d accepted %0d of 512 fragments", what, tile, accept_log[tile].size()));
+      end
+      /* verilator unroll_disable */
+      foreach (accept_log[tile][entry]) begin
+        pixel = accept_log[tile][entry].pixel;
+        single = apply_fragment(EMPTY_RECORD, accept_log[tile][entry].depth, accept_log[tile][entry].rgba,
+                                model_threshold);
+        if (entry < cut ? first[tile*512 + pixel] !== single || flush_captured[tile*512 + pixel] !== EMPTY_RECORD
+                        : first[tile*512 + pixel] !== EMPTY_RECORD || flush_captured[tile*512 + pixel] !== single) begin
+          error($sformatf("%s: tile %0d fragment %0d (pixel %0d) is not in exactly one flush, on its side of the cut at %0d\n  first  %h\n  second %h",
+                          what, tile, entry, pixel, cut, first[tile*512 + pixel], flush_captured[tile*512 + pixel]));
+        end else begin
+          records_checked++;
+        end
+        if (accept_cycle[tile][entry] > taken && resumed < 3) begin
+          resume[resumed] = accept_cycle[tile][entry];
+          resumed++;
+        end
+      end
+
+      // resumption after the release
+      if (resumed < 3) begin
+        error($sformatf("%s: tile %0d took %0d fragments after the FLUSH", what, tile, resumed));
+        continue;
+      end
+      $display("%s: tile %0d took fragments at %0d, %0d and %0d cycles from the last flushed record", what, tile,
+               resume[0] - returned, resume[1] - returned, resume[2] - returned);
+      if (resume[1] - resume[0] != 2 || resume[2] - resume[1] != 1) begin
+        error($sformatf("%s: tile %0d took its second and third fragments %0d and %0d cycles after its first after the FLUSH, expected 2 and 3",
+                        what, tile, resume[1] - resume[0], resume[2] - resume[0]));
+      end
+      if (tile > 0 && resume[0] - previous != 1) begin
+        error($sformatf("%s: tile %0d resumed %0d cycles after tile %0d, expected 1", what, tile, resume[0] - previous,
+                        tile - 1));
+      end
+      previous = resume[0];
+    end
+    checks_done++;
+    model_clear();
+  endtask
+
+  task automatic test_release();
+    power_up(1'b0);
+    release_after_flush("release");
   endtask
 
   // register map, responses and command rules
@@ -2261,6 +2365,7 @@ module oitc_tb;
       "random": test_random();
       "flush_stream": test_flush_stream();
       "registers": test_registers();
+      "release": test_release();
       "resets": begin
         if (!$value$plusargs("domain=%s", domain)) begin
           error("+test=resets needs +domain=core, fabric or both");

@@ -17,12 +17,19 @@ proc hold_keep_nets {} {
   return $nets
 }
 
+# The tile's views carry its nominal constraints, and flat timing with the 5% derates needs about
+# 11 ps more hold at a tile's inputs at FF (own-flat timing record). While hold is repaired, the tiles'
+# hold constraints are scaled by CTS_TILE_HOLD_DERATE, which the flow alone sets.
 proc repair_hold_keeping {args} {
   set keep [hold_keep_nets]
   if {[llength $keep]} {
     set_dont_touch $keep
     puts "hold repair leaves [llength $keep] nets alone: [join [lmap net $keep { get_full_name $net }]]"
   }
+  set tiles [get_cells -quiet -filter "ref_name == $::env(TILE_CELL)" *]
+  set_timing_derate -cell_check -early $::env(CTS_TILE_HOLD_DERATE) $tiles
+  puts "hold repair scales the hold checks of [llength $tiles] tiles by $::env(CTS_TILE_HOLD_DERATE)"
   repair_timing -hold {*}$args
+  set_timing_derate -cell_check -early 1.0 $tiles
   if {[llength $keep]} { unset_dont_touch $keep }
 }

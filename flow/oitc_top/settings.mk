@@ -100,6 +100,9 @@ export CTS_SETUP_MARGIN_PS = 0
 # Routing took up to 38 ps of hold at FF from the tree's repair at a margin of 0 (top-signoff-01,
 # outside the banks), so the tree repairs hold with the tile's margin.
 export CTS_HOLD_MARGIN_PS = 10
+# the tiles' hold constraints at FF are 78 to 93 ps, so 1.14 adds at least the 11 ps by which flat
+# timing's derates exceed the views (see the hold repair's script)
+export CTS_TILE_HOLD_DERATE = 1.14
 # For sign-off's clock slew of 60 ps at TT: smaller leaf clusters, and a buffer beside each register
 # that its leaf reaches over more than 30 um (see the top's clock tree script).
 export CTS_CLUSTER_SIZE = 12

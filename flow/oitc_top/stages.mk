@@ -27,7 +27,7 @@ $(B)/$(DESIGN).gds: $(MACRO_GDS)
 
 # The top's ECO repairs in two sessions of its own, in sign-off's functional and shift modes, ahead
 # of the shared ECO stage, which then routes every signal net again (LEVEL_ECO_SCRIPT).
-ECO_REPAIR_VARS = ECO_% CTS_HOLD_KEEP_PORTS ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_GLOBAL_ARGS PLACE_VT
+ECO_REPAIR_VARS = ECO_% CTS_HOLD_KEEP_PORTS CTS_TILE_HOLD_DERATE ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_GLOBAL_ARGS PLACE_VT
 $(eval $(call stamp,eco_func,flow/oitc_top/eco_func.tcl flow/oitc_top/hold_keep.tcl flow/common/open_corners.tcl $(SDC_FILES) $(ECO_FUNC_SDC),$(ECO_REPAIR_VARS)))
 $(eval $(call stamp,eco_shift,flow/oitc_top/eco_shift.tcl flow/oitc_top/hold_keep.tcl flow/common/open_corners.tcl $(SDC_FILES) $(ECO_SHIFT_SDC),$(ECO_REPAIR_VARS)))
 

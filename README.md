@@ -59,7 +59,7 @@ figures are in `runs/signoff.csv`.
 | power, virus workload | | tile 13.77 mW in the virus window at TT; top 180.1 mW at TT on the earlier tile | tile-signoff-06, top-signoff-03 |
 | DRC and LVS | no class of error beyond a stock block's | tile clean; top clean on the 232 of its 1,160 windows that the deck ran, LVS clean, on the earlier tile | tile-signoff-06, top-signoff-03 |
 | coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | sign-off's coverage check on the bench of commit `a9c8796` |
-| mutants | 85% of 30, 70% of 20 in control | top's bench: 28 of 30 and 20 of 20, 27 and 28 cannot be seen at the ports (specification, Verification); tile: 96.7% and 95% in control, survivors 15 and 107 still without a test | mutants check on commit `a9c8796`'s bench; tile-signoff-06 |
+| mutants | 85% of 30, 70% of 20 in control | top's bench: 28 of 30 and 20 of 20, 27 and 28 cannot be seen at the ports; tile: 29 of 30 and 20 of 20, 15 cannot be seen at the ports (specification, Verification) | mutants check on commit `a9c8796`'s bench; tile-mutants-01 |
 | scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on its final layout; top: all 37 chains on the earlier routed top | `make scan-shift` on tile-eco-04 and top-eco-04 |
 | flat timing | every mode at SS and FF across the hierarchy | setup -45.3 ps at SS, hold -12.2 ps at FF, -4.7 ps into the tiles, on the earlier tile (open) | own-flat-routed-03 |
 
@@ -101,8 +101,8 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   lead, which must also stay under 136 ps at every corner for the tile's
   read data, and flat timing: the tile's views carry its nominal
   constraints, about 11 ps kinder in hold at FF and 16 ps in setup at SS than
-  flat timing, and the top's repair does not yet keep that margin;
-- the tile's two surviving mutants (15 and 107), which have no test yet;
+  flat timing; the top's hold repair now keeps that margin (+12.2 ps at the
+  tiles' inputs on the views, top-grt-07), its setup repair does not yet;
 - the incremental ECO route, which on the tile overlaid new wires on kept
   ones, so the tile's ECO still routes every net again;
 - `make handoff`, written and run on scratch databases but not yet on final
