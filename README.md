@@ -35,7 +35,8 @@ frozen at commit `8d51460`.
 
 Figures of the current flow come from the runs of commit `8bdcf04` and later
 named in the table (the tile's routed and signed-off figures from the flow of
-commit `d4e117c`); the others from the whole sign-off runs of the earlier
+commit `d4e117c`, the top's tree on that tile from the flow of commit
+`dccdb2f`); the others from the whole sign-off runs of the earlier
 flow (top-signoff-03 on commit `b0cce56`, tile-signoff-05 on commit
 `9fea67a`). Each run is a row of `runs/runs.csv`, and the recorded sign-off
 figures are in `runs/signoff.csv`.
