@@ -24,7 +24,9 @@ specification fixes at RTL freeze (57.024 x 78.840 um, 1.38:1), with its
 clock tree balanced through its clock gates and M5 straps against the drop
 under the virus load, is signed off on the current flow: `SIGNOFF PASS
 oitc_tile` (tile-signoff-06, on the flow of commit `d4e117c`). The top has
-not yet been rebuilt and routed on that tile. Its last whole sign-off is that
+been built through global routing on that tile (top-grt-07) but not yet
+routed: its flush port is 4.8 ps short of setup there and its global route
+overflows. Its last whole sign-off is that
 of the earlier flow on the 1.57:1 tile, `SIGNOFF FAIL oitc_top`
 (top-signoff-03, flow of commit `b0cce56`), with setup -41.2 ps on
 `flush_ready` and one reset synchronizer 50.0 ps from the mean arrival, and
@@ -94,8 +96,9 @@ Open, each listed in `signoff/pending` where sign-off judges it:
 - the top on the signed-off tile: its tree now hangs every late flush
   register on the late buffer, measures each tuning round after legalization
   and tunes the banks' lead to 67 ps at FF within 5 ps, but none of this has
-  been routed; `flush_ready` stood at -1.1 ps of setup before routing
-  (top-cts-10), against the 20 ps that the closure work asks for; the route,
+  been routed; `flush_ready` stood at -4.8 ps of setup at global route
+  (top-grt-07), against the 20 ps that the closure work asks for, and the
+  global route overflows by 1,576; the route,
   the ECO with its narrowed shift session and its incremental route (which
   now clears the guides of the nets it keeps), and the top's sign-off;
 - the top's timing and clocks as last signed off (top-signoff-03), the banks'
