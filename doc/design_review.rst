@@ -189,8 +189,11 @@ cases. The T rows give the state at the runs that they name.
        slower than placement's and was not kept. On the new tile's views,
        every late register now hangs on the late buffer (-1.1 ps before
        routing); the FIFO's read side anchored at the pin drew hold buffers
-       onto the port's cone and was not kept.
-     - open: top-cts-10, top-cts-11
+       onto the port's cone and was not kept. At global route the port
+       trades its input slack against ``flush_valid``'s output slack through
+       the reference register's clock arrival (sum 4.0 to 12.2 ps in
+       top-grt-07, top-grt-09 and top-grt-10).
+     - open: top-cts-10, top-cts-11, top-grt-09, top-grt-10
    * - T4
      - The ECO's shift session repaired hold on paths that carry no data in
        shift, among them ``flush_ready``.

@@ -750,13 +750,17 @@ Sizes
      - channel, two banks of 33.25 um, two bank columns and the tile, rounded
        so that every macro x lies on the 48 nm grid
    * - control region
-     - 62 um
+     - 80 um
      - 2,482 um2 of control units with scan flops (the output FIFO alone has
-       4,608 flops), which with the clock tree and repair fill about 40% of
-       94 um of rows; at 42 um, global placement put some 2,000 of its cells
-       in the strips beside group 0
+       4,608 flops), which with the clock tree and repair fill about a third
+       of 94 um of rows; at 42 um, global placement put some 2,000 of its
+       cells in the strips beside group 0, and at 62 um still about 1,400,
+       406 of them the FIFO's, over which the global route overflowed
+       (top-grt-07); at 80 um 889 and 104 (top-place-pinB). The flush port
+       ends 20 um west of group 0's west bank.
    * - die
-     - 1185.408 x 96.120 um
+     - 1203.390 x 96.120 um (115,671 um2, inside the outline goal of
+       116,000 um2)
      - margins of 1.08 um, the control region and eight group pitches less
        one channel; height 348 rows of 0.27 um plus the margins
    * - macro row

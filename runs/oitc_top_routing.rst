@@ -238,3 +238,161 @@ Two more limits of the ECO sessions were seen and are not solved:
   (inconsistent parasitics state), so that mix is not a way out.
 - The new route of every net moves each wire; no other effect of it on slack was separated from the
   hold buffer's.
+
+Congestion at group 0 on the signed-off tile (top-grt-07, top-grt-08, top-place-region)
+---------------------------------------------------------------------------------------
+
+top-grt-07 (the tree of top-cts-14) ends its global route with 1,576 units of overflow. Counted by
+place from the congestion report, 889 horizontal and 266 vertical units of it lie between x = 100
+and 150 um, in the strips of rows above and below group 0's west bank and tile. Those strips hold
+1,187 cells of the control logic in the placed database, about 350 of them from the output FIFO
+(``u_flush.u_fifo``), pulled east by group 0's chain registers (``chain_data_out``) that write the
+FIFO; the leaf clock nets of the FIFO's slot gates reach into the strips from the control region.
+The control region west of x = 70.5 um holds 12,041 cells and 2,565 um2 of cell area, 1,553 um2 of
+it the FIFO. Two fixes were tried at global route and placement, each judged before any detailed
+route.
+
+top-grt-08: the global route of top-grt-07's tree with 50 congestion iterations instead of three
+(run outside the flow with the top's other settings, once with M7's adjustment at 0.1 and once at
+0.0). Both reach 0 overflow at the 20th iteration, with 838,941 um of wire against about 800,000 um,
+but they do it by detouring nets through the congested strips, among them the FIFO's gated slot
+clocks. On global-route parasitics, the slot clock ``clkbuf_1_1__f_u_flush.u_fifo.slot[0].entry_clk``
+grew to 79.8 fF and its leaf to 149.5 ps at FF, so the paths from group 0's chain registers into the
+FIFO slots miss hold by 122.9 ps at FF and setup by 115 ps at SS. Not kept.
+
+top-place-region: the cells of ``u_flush`` (4,690 of them) bound to an inclusive floorplan region
+from the core's west edge to the channel before group 0 (1.08 to 71.16 um), in a scratch folder. The
+scan stage replaced each flop by a new instance and dropped the binding (18 cells left in the
+region), so the scan twin was made to keep its cell's group. The global placer then placed the
+region on its own::
+
+  [INFO GPL-0032] ---- Initialize Region: control
+  [INFO GPL-0007] Movable instances:                4690
+  [INFO GPL-1016] Region 'control' placement finished at iteration 344
+
+With its timing-driven passes the top-level region diverged after the second pass, at which the
+resizer had created 6,317 and deleted 3,492 cells: its overflow rose from 0.23 to 0.84 and the
+wire length from 0.93 to 19 million um. Without the timing-driven passes it converged, to 978,650
+um against 514,780 um in top-grt-07, and the worst setup slack read -144 ns: the placer treats the
+region as closed to every other cell, so only 207 of the 6,451 other control cells stayed west of
+71.2 um and the rest were spread over the groups. An inclusive region in this placer is a fence.
+Binding the whole control logic would need its unnamed synthesized cells sorted by connectivity.
+The change was not committed and the flow is as it built top-grt-07.
+
+top-place-block: hard placement blockages over the rows above and below group 0's west bank and tile
+(x = 71.16 to 166.44 um, outside the macros' halos), in a scratch folder at three threads. The
+detailed placer could not legalize seven input buffers of group 0's fragment ports, whose pins stand
+on the die's north edge over the tile (``frag0_depth[22]`` at x = 134.5 um), nor one inverter in the
+south strip::
+
+  [INFO DPL-0034] Detailed placement failed on the following 8 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+The strips over each tile hold its fragment ports' buffers, so a blockage there needs windows at
+those pins; not pursued further in this session.
+
+top-route-05: detailed route of top-grt-07 as it is, with its 1,576 units of overflow, since
+top-route-04 had cleared 708 units from top-grt-05 in five passes. It did not converge, and was
+stopped after seven passes and 2 h 9 min at twelve threads, with no database written:
+
+============ ======== ======== ======== ======== ======== ======== ========
+pass         1        2        3        4        5        6        7
+============ ======== ======== ======== ======== ======== ======== ========
+markers      23,782   5,877    4,768    1,681    1,250    1,009    978
+============ ======== ======== ======== ======== ======== ======== ========
+
+From the fifth pass on, each pass took 8 to 11 minutes while using only two to three of the twelve
+threads (cpu time 24 min 36 s for 10 min 51 s elapsed in the fifth), so the markers left were
+crowded into a few of the router's work regions, as the congestion at group 0 would put them. In
+top-route-04 the fifth pass had reached 0.
+
+Placement probes on the cause (top-place-pinA, top-place-ctl80)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush data's 256 pins ended at x = 71.6 um, at group 0's west bank, and the FIFO's slot
+registers that spilled stood in the rows under that bank from x = 71 to 80 um and under the tile to
+x = 124 um. Two changes were each placed in a scratch folder from the floorplan, and each placed
+database was given the top's global route settings (three congestion iterations, with congestion
+allowed, outside the flow) to compare against top-grt-07's own placed database:
+
+================== ============================= ========== ================== =============================
+probe              change                        flush pins cells in group 0's global route overflow
+                                                 end at     west strips (FIFO) (M2 / M4 / M6 / M7)
+================== ============================= ========== ================== =============================
+top-grt-07's place none                          71.6 um    1,428 (406)        1,683 (575 / 575 / 222 / 253)
+top-place-pinA     flush pins end 20 um short    51.6 um    1,395 (390)        1,785 (718 / 367 / 196 / 453)
+top-place-pinB     as pinA, control region 80 um 69.6 um    889 (104)          649 (303 / 104 / 114 / 91)
+================== ============================= ========== ================== =============================
+
+Moving the pins alone changed nothing: the FIFO is not pulled east by its output register. The
+wider control region took most of the spill out, with the die at 1203.390 x 96.120 um (115,671 um2,
+inside the outline goal of 116,000 um2).
+
+Control region at 80 um (top-cts-15, top-cts-16, top-grt-09, top-grt-10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top-place-pinB was taken through the tree and global route in its scratch folder (top-cts-15,
+top-grt-09), and the 80 um control region alone, with the flush port ending at the bank as before,
+from the floorplan (top-place-ctl80, top-cts-16, top-grt-10); both at seven threads beside each other,
+so neither repeats the flow's twelve-thread run exactly. Timing is that of sign-off's func
+constraints on the global-route database with placement parasitics, SS for setup and FF for hold (a
+session each), as for top-grt-06 and top-grt-07. The overflow at x < 150 um is counted from the
+congestion report.
+
+========== ======= ========== ======= ======== =========== =========== =========== ==========
+run        control flush pins hold    overflow overflow at flush_ready flush_valid worst hold
+           region  end at     buffers          x < 150 um  setup, SS   setup, SS   at FF
+========== ======= ========== ======= ======== =========== =========== =========== ==========
+top-grt-07 62 um   71.6 um    1,625   1,576    1,155       -4.8 ps     +13.6 ps    -0.7 ps
+top-grt-09 80 um   69.6 um    2,194   1,288    43          +9.2 ps     -5.2 ps     -2.3 ps
+top-grt-10 80 um   89.6 um    1,985   1,257    47          +45.2 ps    -33.0 ps    -8.1 ps
+========== ======= ========== ======= ======== =========== =========== =========== ==========
+
+Most of the overflow left is one or two tracks over along the chain buses in every group (the
+largest overflow on any edge is 2), as in top-grt-06, and none is crowded at group 0. Hold buffers
+rose from 1,625 to 2,194 and 1,985, which was not looked into in this session.
+
+The flush port trades its input against its output. ``flush_ready``'s budget counts from the
+register nearest the mean clock arrival, and ``flush_valid``'s output path starts at
+``u_flush.output_valid``, one of the late registers; its logic after the register is the same
+within 24 ps in the three runs, and what moves the slack is the two clock arrivals:
+
+========== ==================== ==================== ================
+run        output_valid's clock reference register's flush_valid path
+           (late derate)        clock (early derate)
+========== ==================== ==================== ================
+top-grt-07 689.0 ps             668.1 ps             392.5 ps
+top-grt-09 672.7 ps             633.2 ps             392.7 ps
+top-grt-10 693.0 ps             601.6 ps             368.6 ps
+========== ==================== ==================== ================
+
+A reference register that stands early takes time from the output and gives it to the input, and
+the sum of the two slacks stays between 4.0 and 12.2 ps. The 20 ps that the closure asks for on
+``flush_ready`` cannot be had this way without losing it on ``flush_valid``; the pin margin's part
+in these figures was not separated from the tree's.
+
+The flow's run (top-cts-17, top-grt-11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's settings now hold the 80 um control region and the flush port's 20 um margin
+(``FLOORPLAN_CONTROL_UM``, ``PINS_CONTROL_MARGIN_UM``), and the flow rebuilt the top from its
+floorplan at its pinned twelve threads, on the signed-off tile's views. It gave top-grt-09's figures
+to the tenth of a picosecond: 2,194 hold buffers, a mean clock arrival of 595.3 ps at SS and 393.5 ps
+at FF, global route overflow 1,288 (603 on M2, 211 on M4, 9 on M6, 435 on M7, largest on any edge
+2; 43 at x < 150 um against 1,155 in top-grt-07), 793,958 um of wire, and in sign-off's func
+constraints with placement parasitics ``flush_valid`` -5.2 ps at SS, ``flush_ready`` +9.2 ps at
+SS and hold -2.3 ps at FF (``flush_data[247]``). The supply pins for sign-off's IR check
+(``signoff/oitc_top_bumps.toml``) were written again from this grid, 432 points a rail on the wider
+die.
+
+The west end of the placement before and after, drawn by ``scripts/layout_image.py`` from the
+global-route databases with the tile's final layout inside each tile outline:
+``doc/images/oitc_top_west_grt07.png`` (top-grt-07) and ``doc/images/oitc_top_west_grt11.png``
+(top-grt-11). In both the control logic crowds towards the south edge, where the flush port and
+the clock trunk are, and leaves the north third of the region nearly empty.
+
+Not done in this session: the detailed route of top-grt-11 (about 2.5 h), which would start with
+1,288 units of overflow against the rule of none, on the evidence of top-route-04 that overflow
+spread one or two tracks at a time clears in a few passes; the ECO, its incremental route, and the
+top's sign-off. The hold margin at the tiles' inputs on the views (+12.2 ps in top-grt-07) was not
+measured again.

@@ -95,3 +95,16 @@ top-grt-06,oitc_top,global route,SS/FF placement RC (func),-4.8,-5.3,-0.7,1500,,
 top-cts-14,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"top-cts-13 with the tiles' hold constraints scaled by 1.14 during hold repair; 1625 hold buffers"
 top-grt-07,oitc_top,global route,SS/FF placement RC (func),-4.8,-5.3,-0.7,1576,,86551,,0.0,"top-cts-14; tile inputs +12.2 ps hold at FF on the views (+6.3 in top-grt-06); flush and output_valid as top-grt-06; not routed"
 tile-mutants-01,oitc_tile,mutants,,,,,,,,,,"signoff --only mutants with the bench's release check inside flush_stream: 29 of 30, control 20 of 20; survivor 107 caught, 15 cannot be seen at the ports (specification, Verification)"
+top-grt-08,oitc_top,global route (scratch),SS/FF global-route RC (func),-115.0,,-122.9,0,,,,0.0,"top-grt-07's tree with 50 congestion iterations (M7 0.1 and 0.0): 0 overflow at iteration 20, 838941 um; FIFO slot clocks detoured (79.8 fF, leaf 149.5 ps at FF); not kept"
+top-place-region,oitc_top,global placement (scratch),,,,,,,,,0.0,"u_flush bound to an inclusive region west of group 0: timing-driven placement diverged (overflow 0.23 to 0.84); without it 978650 um HPWL and 6244 other control cells pushed out of the region; not kept"
+top-place-block,oitc_top,placement (scratch),,,,,,,,,0.0,"hard blockages over the strips of group 0's west bank and tile: DPL-0036 on 7 fragment-port input buffers under their pins on the north edge and one inverter; not kept"
+top-route-05,oitc_top,detailed route (stopped),,,,,,978,,,0.0,"top-grt-07 with its 1576 overflow, 12 threads: 23782, 5877, 4768, 1681, 1250, 1009, 978 markers in 7 passes, 2 h 9 min; passes 5 to 7 used two to three threads; stopped as not converging, no database"
+top-place-pinA,oitc_top,placement (scratch),SS ideal clock,1.8,0.0,,1785,,,,0.0,"flush pins end 20 um west of group 0's bank: 1395 cells (390 FIFO) still in group 0's west strips; overflow from the top's global route settings on the placed database (top-grt-07's placement: 1683)"
+top-place-pinB,oitc_top,placement (scratch),SS ideal clock,4.3,0.0,,649,,,,0.0,"as top-place-pinA with the control region 80 um (die 1203.390 x 96.120 um): 889 cells (104 FIFO) in group 0's west strips; overflow as top-place-pinA"
+top-place-ctl80,oitc_top,placement (scratch),SS ideal clock,1.1,0.0,,571,,,,0.0,"control region 80 um, flush port ending at group 0's bank as before: 917 cells (104 FIFO) in group 0's west strips; overflow from the top's global route settings on the placed database"
+top-cts-15,oitc_top,clock tree (scratch),SS+FF placement RC,,,,,,,,0.0,"top-place-pinB at seven threads: mean clock arrival 595.3 ps at SS and 393.5 ps at FF; 2194 hold buffers (1625 in top-cts-14)"
+top-grt-09,oitc_top,global route (scratch),SS/FF placement RC (func),-5.2,-5.2,-2.3,1288,,,,0.0,"top-cts-15: flush_valid -5.2 ps, flush_ready +9.2 ps, hold -2.3 ps at flush_data at FF; overflow 43 at x < 150 um (1155 in top-grt-07), the rest one or two tracks along the chain buses"
+top-cts-16,oitc_top,clock tree (scratch),SS+FF placement RC,,,,,,,,0.0,"top-place-ctl80 at seven threads: mean clock arrival 599.5 ps at SS and 391.4 ps at FF; 1985 hold buffers"
+top-grt-10,oitc_top,global route (scratch),SS/FF placement RC (func),-33.0,-33.0,-8.1,1257,,,,0.0,"top-cts-16: flush_valid -33.0 ps, flush_ready +45.2 ps (reference register 31.6 ps earlier than in top-grt-09), hold -8.1 ps (TNS -98.6 ps) at flush_data at FF; overflow 47 at x < 150 um"
+top-cts-17,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"the flow at twelve threads with the control region at 80 um and the flush port 20 um short of group 0's bank: as top-cts-15 (2194 hold buffers, mean clock arrival 595.3 ps at SS, 393.5 ps at FF)"
+top-grt-11,oitc_top,global route,SS/FF placement RC (func),-5.2,-5.2,-2.3,1288,,86582,,0.0,"top-cts-17: as top-grt-09; flush_valid -5.2 ps, flush_ready +9.2 ps, hold -2.3 ps at flush_data at FF; overflow 43 at x < 150 um; not routed"

@@ -76,7 +76,11 @@ def constrain(edge, low, high, ports):
     design.evalTclString(f"set_io_pin_constraint -region {edge}:{low:.3f}-{high:.3f} -pin_names [get_ports {{{ports}}}]")
 
 
-constrain("bottom", corner, control_east, "flush_* mbist_* "
+# The flush port and the BIST pins end PINS_CONTROL_MARGIN_UM west of group 0's west bank. Ending at
+# the bank, the flush data took the pins up to the bank's edge; ending 20 um short did not keep the
+# FIFO out of the rows beside group 0 (top-place-pinA).
+flush_east = control_east - float(os.environ["PINS_CONTROL_MARGIN_UM"])
+constrain("bottom", corner, flush_east, "flush_* mbist_* "
           + " ".join(f"scan_in[{chain}] scan_out[{chain}]" for chain in range(32, 37)))
 for group in range(8):
     box = tile_of_group(group).getBBox()

@@ -34,8 +34,11 @@ export FLOORPLAN_HEIGHT_UM = 96.0
 export FLOORPLAN_MARGIN_UM = 1.08
 # At 42 um the control region filled to about half its rows, and global placement put some 2,000 of
 # its cells in the strips above and below group 0, whose wires then overflowed the global route over
-# tile 0 on 7,300 edges (top-grt-02).
-export FLOORPLAN_CONTROL_UM = 62.0
+# tile 0 on 7,300 edges (top-grt-02). At 62 um some 1,400 cells, 406 of them the output FIFO's, still
+# stood in the strips beside group 0's west bank and tile, and the global route overflowed there by
+# about 1,150 units (top-grt-07); at 80 um 889 cells and 104 of the FIFO (top-place-pinB), and the
+# overflow at group 0 fell to under 50 units. The die is then 1203.390 um wide, 115,671 um2.
+export FLOORPLAN_CONTROL_UM = 80.0
 export FLOORPLAN_CHANNEL_UM = 8.6
 export FLOORPLAN_BANK_COLUMN_UM = 4.0
 export FLOORPLAN_ROW_HALO_UM = 0.5
@@ -47,6 +50,10 @@ export FLOORPLAN_BANK_PIN_MAP = rd_out:rdata wd_in:wdata addr_in:addr we_in:we c
 export PINS_SCRIPT = flow/oitc_top/pins.py
 export PINS_LENGTH_UM = 0.256
 export PINS_CORNER_UM = 2.0
+# the flush port's east end, from group 0's west bank (see the pins script), as top-grt-09 was built;
+# the margin did not change congestion (top-place-pinA), and its effect on the flush port's timing was
+# not separated from the tree's (top-grt-09 against top-grt-10, in the top's routing record)
+export PINS_CONTROL_MARGIN_UM = 20
 
 # power grid: the tile's reserved M6 bands, from the tile's own settings
 export GRID_SCRIPT = flow/oitc_top/grid.tcl

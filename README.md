@@ -24,9 +24,12 @@ specification fixes at RTL freeze (57.024 x 78.840 um, 1.38:1), with its
 clock tree balanced through its clock gates and M5 straps against the drop
 under the virus load, is signed off on the current flow: `SIGNOFF PASS
 oitc_tile` (tile-signoff-06, on the flow of commit `d4e117c`). The top has
-been built through global routing on that tile (top-grt-07) but not yet
-routed: its flush port is 4.8 ps short of setup there and its global route
-overflows. Its last whole sign-off is that
+been built through global routing on that tile but not yet routed. A first
+detailed route (top-route-05, of top-grt-07) stalled at 978 markers after
+seven passes, under a global route overflow crowded beside group 0 by the
+control logic that its 62 um region could not hold; the control region is
+now 80 um, the die 1203.390 x 96.120 um, and the global route of the
+current flow (top-grt-11) leaves 43 units of overflow there. Its last whole sign-off is that
 of the earlier flow on the 1.57:1 tile, `SIGNOFF FAIL oitc_top`
 (top-signoff-03, flow of commit `b0cce56`), with setup -41.2 ps on
 `flush_ready` and one reset synchronizer 50.0 ps from the mean arrival, and
@@ -37,8 +40,9 @@ frozen at commit `8d51460`.
 
 Figures of the current flow come from the runs of commit `8bdcf04` and later
 named in the table (the tile's routed and signed-off figures from the flow of
-commit `d4e117c`, the top's tree on that tile from the flow of commit
-`dccdb2f`); the others from the whole sign-off runs of the earlier
+commit `d4e117c`, the top's tree on that tile in top-cts-13 from the flow
+of commit `dccdb2f`, and top-grt-11 from the flow of the commit that adds it
+to `runs/runs.csv`); the others from the whole sign-off runs of the earlier
 flow (top-signoff-03 on commit `b0cce56`, tile-signoff-05 on commit
 `9fea67a`). Each run is a row of `runs/runs.csv`, and the recorded sign-off
 figures are in `runs/signoff.csv`.
@@ -54,7 +58,7 @@ figures are in `runs/signoff.csv`.
 | top's own size | about 13,000 cells; corrected to about 29,300 (specification, Cell estimates) | 29,291 synthesized; 33,845 in the final layout on the earlier tile | top-signoff-03, top-eco-04 |
 | SLVT cells | at most 28% per level | tile 3.1% in its final layout; top 0.0% synthesized | `scripts/slvt_share.py` on tile-eco-04; synthesis of the Cell estimates |
 | tile outline | near 1.4:1 at 58% utilization, at most 4,530 um2 | 57.024 x 78.840 um (4,495.8 um2), 1.38:1, 57.8% at the floorplan with scan flops and taps; 64.3% routed, of which 3.2 points are the clock tree, 2.0 the port buffers and 0.7 the hold buffers | tile-place-11, tile-signoff-06 |
-| top outline | a row of eight groups, channels at most 12 um, at most 116,000 um2 | 1185.408 x 96.120 um (113,941 um2) on the new tile's placed views, channels 8.6 um | top-scratch-01 |
+| top outline | a row of eight groups, channels at most 12 um, at most 116,000 um2 | 1203.390 x 96.120 um (115,671 um2), control region 80 um, channels 8.6 um | top-grt-11 |
 | reserved M6 | a third of the tile's tracks, no tile wire on them | 438 of 1,232 tracks (35.6%) in three bands; no signal, pin or supply shape on M6 in them in the final tile | `make tile-floorplan-check`; `make check-m6-bands` on tile-signoff-06 |
 | port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; 313 of 314 port registers within 45.5 ps of the mean arrival at SS on the earlier tile, group 6's reset synchronizer at 50.0 ps (open) | top-signoff-03 |
 | static IR drop, tile alone | the tile's 0.75% of 0.7 V at 1.25 times the virus power | sign-off 1.67 mV (0.24%) on the routed tile; own map 2.67 mV on VDD and 3.19 mV on VSS with the straps, 8.09 and 9.01 mV without, on the tree database at typical with placement parasitics | tile-signoff-06; tile-ir-after-02, tile-ir-before-02 (`make tile-ir-map`) |
@@ -93,14 +97,25 @@ Closed:
   their runs.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
-- the top on the signed-off tile: its tree now hangs every late flush
-  register on the late buffer, measures each tuning round after legalization
-  and tunes the banks' lead to 67 ps at FF within 5 ps, but none of this has
-  been routed; `flush_ready` stood at -4.8 ps of setup at global route
-  (top-grt-07), against the 20 ps that the closure work asks for, and the
-  global route overflows by 1,576; the route,
-  the ECO with its narrowed shift session and its incremental route (which
-  now clears the guides of the nets it keeps), and the top's sign-off;
+- the top on the signed-off tile: its tree hangs every late flush register
+  on the late buffer, measures each tuning round after legalization and
+  tunes the banks' lead to 67 ps at FF within 5 ps, but none of this has
+  been routed. The detailed route of top-grt-07 (1,576 units of global route
+  overflow, 1,155 of them beside group 0) did not converge (top-route-05,
+  stopped at 978 markers). With the control region at 80 um the overflow
+  beside group 0 fell to 43 units, and the flow's own run (top-grt-11) has
+  `flush_valid` at -5.2 ps, `flush_ready` at +9.2 ps and hold at -2.3 ps
+  (placement parasitics, sign-off's func constraints). Its global route
+  still overflows by 1,288 units, one or two tracks at a time along the chain
+  buses, so its detailed route would start against the rule of no overflow,
+  on the evidence of top-route-04 that such overflow clears in a few
+  passes. The flush port trades `flush_ready`'s input
+  slack against `flush_valid`'s output slack through the reference
+  register's clock arrival, and no run has given `flush_ready` the 20 ps
+  that the closure work asks for with `flush_valid` met. Still to run: the
+  route, the ECO with its narrowed shift session and its incremental route
+  (which now clears the guides of the nets it keeps), and the top's
+  sign-off;
 - the top's timing and clocks as last signed off (top-signoff-03), the banks'
   lead, which must also stay under 136 ps at every corner for the tile's
   read data, and flat timing: the tile's views carry its nominal
