@@ -527,6 +527,26 @@ wires; that was not checked further.
 
 No final database, GDS or sign-off of top-eco-05 exists.
 
+The guides were the cause (tile-ecoroute-probe-04)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router's source was read on how it treats a database that is already routed. It reads
+each net's wires as its initial routing; when any net has some, its first three passes rip up and
+route only the nets that have none, and from the fourth pass it repairs markers as usual, which means
+ripping up the nets near a marker, kept ones included, and routing them again on their guides. A kept
+net without a guide cannot be routed again, so a marker that needs one of them to move stays. That is
+what the three tile probes showed: 61 to 70 markers that no pass removed. The global router's
+incremental session in the repair had also already taken the wires off every changed net (none of the
+122 changed nets of probe-03's edit had a wire left), so the ECO route needs to destroy nothing more.
+
+The fourth probe routed probe-03's edit with every guide kept and no other change: 211, 77, 71, 3, 3
+and 0 markers in six passes, in 52 minutes at three threads. It spent 286 CPU minutes, against 655
+for the tile's full route: the first passes still visit every part of the die, so a pass of the
+incremental route costs about three quarters of a full pass, and the saving comes from the few
+passes that follow. ``flow/oitc_top/eco_route.tcl`` now keeps every guide, routes again only the
+changed nets (``ECO_ROUTE_ALL = 0``), and fails if a changed net has no guide; the halo and the
+route's markers are no longer read. Its first run at the top is the ECO of the next route.
+
 A wide rule on the trunk (top-cts-18, top-grt-12)
 -------------------------------------------------
 

@@ -116,3 +116,4 @@ top-eco-05,oitc_top,ECO (route stopped),SS+FF extracted,-9.6,-339.5,8.0,,,86734,
 tile-ecoroute-probe-03,oitc_tile,ECO route probe (stopped),,,,,,62,,,,"as probe-02 with the edit legalized as the top's ECO does (unchanged cells locked, the flow's placement padding): 61 cells changed, 122 changed nets and 2244 nearby nets routed, 3 threads: 4903, 461, 242, 85, 62, 62 markers (24 M1 and 36 M2 spacing, 2 M3), the same kind as probes 01 and 02, so the padding was not their cause; stopped in the stubborn-tile passes"
 top-cts-18,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"the flow of this commit at twelve threads on top-place-ctl80 (run in a scratch folder, then taken into the build): the trunk's 31 nets on a rule of twice the width and spacing; mean clock arrival 517.3 ps at SS and 317.4 ps at FF (595.3 and 393.5 in top-cts-17); 2208 hold buffers"
 top-grt-12,oitc_top,global route,SS/FF placement RC (func),-11.0,-22.4,7.0,726,,86584,,0.0,"top-cts-18: overflow 726 (M2 104, M4 308, M6 40, M7 254; largest 6 on one M6 edge), 797496 um; func constraints with placement parasitics: setup -11.0 ps at SS (group 1 chain_data_in[11] scan input), flush_ready -5.1 ps (flush_pixel[7]), flush_valid +13.4 ps, hold +7.0 ps at FF; not routed"
+tile-ecoroute-probe-04,oitc_tile,ECO route probe,,,,,,0,,,,"scratch, on the edit of probe-03 (61 cells changed; the repair session's incremental global route had already taken the wires off the 122 changed nets): every other net keeps its wires and its guide, 3 threads: 211, 77, 71, 3, 3, 0 markers in six passes (the first three route only the unwired nets), 52 min and 286 CPU minutes against 655 for the tile's full route; the earlier probes' stall came from taking the kept nets' guides off"

@@ -39,20 +39,12 @@ routed = signatures(routed_block)
 repaired = signatures(repaired_block)
 touched = sorted(name for name, pins in repaired.items() if routed.get(name) != pins)
 
-# The cells that are new, resized, moved or turned: their new pins and outlines may meet the kept
-# wires of nets that pass over them, so the route session also frees the nets around them.
+# The cells that are new, resized, moved or turned, counted for the log.
 routed_cells = cells(routed_block)
-changed = []
-for inst in repaired_block.getInsts():
-    if inst.getMaster().isFiller():
-        continue
-    name = inst.getName()
-    if routed_cells.get(name) != (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient()):
-        box = inst.getBBox()
-        changed.append(f"cell {name} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+changed = sum(1 for inst in repaired_block.getInsts() if not inst.getMaster().isFiller()
+              and routed_cells.get(inst.getName()) != (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient()))
 
 with open(os.environ["OUT_FILE"], "w") as out:
     out.write("".join(f"{name}\n" for name in touched))
-    out.write("".join(sorted(changed)))
 print(f"eco_touched: {len(touched)} of {len(repaired)} signal nets changed since the route, "
-      f"{len(changed)} cells new, resized or moved")
+      f"{changed} cells new, resized or moved")

@@ -164,14 +164,10 @@ export ROUTE_END_ITERATION = 40
 LEVEL_ECO_INPUT = $(B)/12_eco_shift.odb
 LEVEL_ECO_SCRIPT = flow/oitc_top/eco_route.tcl
 export ECO_TOUCHED = $(B)/reports/eco_touched.txt
-# The incremental route (ECO_ROUTE_ALL = 0: the changed nets and those around the changed cells and the
-# route's markers) reached 575,735 markers half-way through its first pass at the top (top-eco-05),
-# so the ECO routes every signal net again on its guides, as in top-eco-04, which converged.
-export ECO_ROUTE_ALL = 1
-# nets whose guides come this close to a new, resized or moved cell are routed again with the changed ones
-export ECO_ROUTE_HALO_UM = 0.5
-# the route stage's markers, whose nets the ECO route also routes again
-export ECO_ROUTE_DRC = $(B)/reports/route_drc.rpt
+# The ECO routes again only the nets that the repair changed, and every other net keeps its wires and
+# its guide (flow/oitc_top/eco_route.tcl). ECO_ROUTE_ALL = 1 routes every signal net again instead,
+# as top-eco-04 and top-eco-05 did, at about the route stage's cost.
+export ECO_ROUTE_ALL = 0
 export ECO_FUNC_SDC = sdc/oitc_top_func.sdc
 export ECO_SHIFT_SDC = sdc/oitc_top_shift.sdc
 # Sign-off's clock-pin slew limit is 60 ps at TT. The slowest clock pin read 77.7 ps at SS on the
