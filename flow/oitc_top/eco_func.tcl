@@ -119,8 +119,22 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_CA
 eco_summary "after repair_design"
 
 # 3. setup, bounded
+# The tiles' views carry the tile's constraints without its 5% derates, so a path into a tile meets
+# setup at SS about 16 ps more easily on the views than in flat timing (own-flat timing record). While
+# setup is repaired, the tiles' clock pins carry a setup uncertainty larger by that much
+# (ECO_TILE_SETUP_UNCERTAINTY_PS against the SDC's 27 ps); a pin's uncertainty replaces the clock's,
+# so the hold uncertainty is set there too, at the SDC's 8 ps. Both are taken off afterwards.
+set tile_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::env(TILE_CELL)" *] -filter "name == clk"]
+if {![llength $tile_clocks]} {
+  error "eco_func: no tile clock pin found"
+}
+set_clock_uncertainty -setup $::env(ECO_TILE_SETUP_UNCERTAINTY_PS) $tile_clocks
+set_clock_uncertainty -hold $::env(ECO_TILE_HOLD_UNCERTAINTY_PS) $tile_clocks
+puts "eco_func: setup uncertainty $::env(ECO_TILE_SETUP_UNCERTAINTY_PS) ps at [llength $tile_clocks] tile clock pins"
 set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) {*}$repair_args
+eco_summary "after setup repair, with the tiles' margin"
+unset_clock_uncertainty -setup -hold $tile_clocks
 eco_summary "after setup repair"
 
 # 4. hold

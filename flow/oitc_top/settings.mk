@@ -185,6 +185,11 @@ export ECO_CAP_MARGIN_PCT = 10
 export ECO_SETUP_MARGIN_PS = 10
 export ECO_HOLD_MARGIN_PS = 8
 export ECO_SHIFT_HOLD_MARGIN_PS = 12
+# The tiles' clock pins while setup is repaired: the SDC's 27 ps of setup uncertainty and the 16 ps
+# by which flat timing with the derates needs more setup at a tile's inputs than the views give; the
+# hold uncertainty stays the SDC's 8 ps.
+export ECO_TILE_SETUP_UNCERTAINTY_PS = 43
+export ECO_TILE_HOLD_UNCERTAINTY_PS = 8
 # At the clock tree, setup repair spent 2,100 iterations on the flush output register's enable
 # without gain, so the ECO's repair is bounded. On the routed top its buffer removal crashed (signal
 # 11 in Resizer::stitchTrees) and its rebuffering stopped on a net whose global route misses a pin
