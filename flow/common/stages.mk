@@ -89,9 +89,10 @@ $(B)/8_place.odb: $(B)/7_stitch.odb $(B)/stamps/place
 	python3 scripts/slvt_share.py --max-pct $(SYNTH_SLVT_MAX_PCT) $@ > $(B)/reports/place_cells.txt \
 	  || { cat $(B)/reports/place_cells.txt; rm $@; exit 1; }
 
-$(B)/9_cts.odb: $(B)/8_place.odb $(B)/stamps/cts $(FAST_LIBS)
+# a level's session after the tree may read Liberty of its own (CTS_POST_LIBS, CTS_POST_ENV)
+$(B)/9_cts.odb: $(B)/8_place.odb $(B)/stamps/cts $(FAST_LIBS) $(CTS_POST_LIBS)
 	$(call openroad,cts,$(CTS_SCRIPT),$<,$@)
-	$(if $(CTS_POST_SCRIPT),$(call openroad,cts_post,$(CTS_POST_SCRIPT),$@,$@))
+	$(if $(CTS_POST_SCRIPT),$(call openroad,cts_post,$(CTS_POST_SCRIPT),$@,$@,$(CTS_POST_ENV)))
 
 # a level may lay its supply grid again over the placed tree (STRAPS_SCRIPT), before global routing
 ifdef STRAPS_SCRIPT

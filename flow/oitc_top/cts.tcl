@@ -132,9 +132,13 @@ puts "CTS trunk: [llength $trunk_buffers] buffers, root at x [um $root_x], taps 
 # The trunk's wires are wide and widely spaced. Routed at the default rule, the four 120 um pieces of
 # the control region's tap ran on M4 beside signal wires: 26 of their 29.5 fF was coupling, and the
 # tap came 52 ps slower at FF than on the wire estimate that the tree is tuned on, so the FIFO slots
-# were clocked 91 ps late and hold repair took 2,072 buffers (top-route-06, top-eco-05). Widening and
-# spacing by CTS_TRUNK_NDR_SCALE cuts the resistance and the coupling of every piece alike.
-create_ndr -name clk_trunk -spacing "*$::env(CTS_TRUNK_NDR_SCALE)" -width "*$::env(CTS_TRUNK_NDR_SCALE)"
+# were clocked 91 ps late and hold repair took 2,072 buffers (top-route-06, top-eco-05). Spacing by
+# CTS_TRUNK_NDR_SCALE cuts the coupling of every piece. The wires keep the default width: every routing
+# layer of the kit is RECTONLY, and a wire of twice the width meets the default vias in shapes that
+# are not rectangles, which the router could not clear (top-route-07: 129 Rect Only markers on M5 and
+# 18 on M4 stayed from its sixth pass to its thirteenth). The tree builder's own rules on the root
+# nets double the spacing only, and routed clean.
+create_ndr -name clk_trunk -spacing "*$::env(CTS_TRUNK_NDR_SCALE)"
 foreach inst $trunk_buffers {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { assign_ndr -ndr clk_trunk -net [[$iterm getNet] getName] }

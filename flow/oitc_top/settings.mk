@@ -87,7 +87,7 @@ export MACRO_LIBS_FAST = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.
 export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_TRUNK_Y_UM = 3.0
 export CTS_TRUNK_SEGMENT_UM = 150
-# the trunk's nets at this many times the default width and spacing
+# the trunk's nets at this many times the default spacing, at the default width
 export CTS_TRUNK_NDR_SCALE = 2
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
@@ -133,6 +133,14 @@ export CTS_SYNC_REGISTERS = *.u_reset.stage1* *.u_reset.stage2*
 export CTS_SLEW_MARGIN_PCT = 30
 # shift mode's hold and removal, which the flow's constraints leave out, repaired after the tree
 export CTS_POST_SCRIPT = flow/oitc_top/cts_shift.tcl
+# The shift-mode sessions read the sequential Liberty with held-open clock gates passing the clock
+# (the rule in flow/oitc_top/stages.mk says why).
+OPEN_GATE = $(B)/kit_open_gate
+SHIFT_GATE_LIBS = $(patsubst $(KIT)/%,$(OPEN_GATE)/%,$(filter $(KIT)/asap7sc7p5t_SEQ_%,$(SLOW_LIBS) $(FAST_LIBS)))
+SHIFT_LIBS_ENV = SLOW_LIBS="$(patsubst $(KIT)/%,$(OPEN_GATE)/%,$(filter $(KIT)/asap7sc7p5t_SEQ_%,$(SLOW_LIBS))) $(filter-out $(KIT)/asap7sc7p5t_SEQ_%,$(SLOW_LIBS))" \
+  FAST_LIBS="$(patsubst $(KIT)/%,$(OPEN_GATE)/%,$(filter $(KIT)/asap7sc7p5t_SEQ_%,$(FAST_LIBS))) $(filter-out $(KIT)/asap7sc7p5t_SEQ_%,$(FAST_LIBS))"
+export CTS_POST_LIBS = $(SHIFT_GATE_LIBS)
+export CTS_POST_ENV = $(SHIFT_LIBS_ENV)
 export CTS_POST_SDC = sdc/oitc_top_shift.sdc
 # Only misses are repaired there: with the tree's margin of 10 ps it put 38 ps on flush_ready, whose
 # hold in shift mode stood at +9.6 ps, and so took that from the port's setup in func mode.

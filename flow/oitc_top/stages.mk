@@ -34,14 +34,14 @@ $(eval $(call stamp,eco_shift,flow/oitc_top/eco_shift.tcl flow/oitc_top/hold_kee
 $(B)/12_eco_func.odb: $(B)/11_route.odb $(B)/stamps/eco_func $(FAST_LIBS) $(MACRO_LIBS_FAST)
 	$(call openroad,eco_func,flow/oitc_top/eco_func.tcl,$<,$@)
 
-# The shift session reads run-time copies of the sequential Liberty in which a clock gate held open
-# passes the rising edge. As the kit writes them, each clock gate's combinational_fall arc carries the
-# condition "(ENA) + (!ENA * SE)". In shift mode test_mode holds SE high, the condition holds, and
-# OpenSTA then disables the gate's unconditioned rising arc: every register behind the top's 26 clock
-# gates (the FIFO slots and the groups' chain registers) lost its clock in the shift session, which
-# neither timed them nor counted them in the port budgets' mean arrival. Sign-off times them. The
-# copies drop that one condition, and the rule fails unless it found and removed it.
-OPEN_GATE = $(B)/kit_open_gate
+# The shift-mode sessions (the tree's and the ECO's) read run-time copies of the sequential Liberty in
+# which a clock gate held open passes the rising edge. As the kit writes them, each clock gate's
+# combinational_fall arc carries the condition "(ENA) + (!ENA * SE)". In shift mode test_mode holds SE
+# high, the condition holds, and OpenSTA then disables the gate's unconditioned rising arc: every
+# register behind the top's 26 clock gates (the FIFO slots and the groups' chain registers) lost its
+# clock in those sessions, which neither timed them nor counted them in the port budgets' mean
+# arrival. Sign-off times them. The copies (SHIFT_SLOW_LIBS, SHIFT_FAST_LIBS in the settings) drop
+# that one condition, and the rule fails unless it found and removed it.
 gate_condition = grep -A1 'timing_type : combinational_fall;' $(1) | grep -c 'when : "(ENA) + (!ENA \* SE)";'
 $(OPEN_GATE)/%.lib: $(KIT)/%.lib
 	@mkdir -p $(@D)
@@ -51,11 +51,9 @@ $(OPEN_GATE)/%.lib: $(KIT)/%.lib
 	    echo "open_gate: $< has $$found gate conditions, $$left left after the edit"; rm $@.tmp; exit 1; fi; \
 	  echo "open_gate: $$found gate conditions dropped from $(notdir $<)"
 	@mv $@.tmp $@
-export ECO_SHIFT_SLOW_LIBS = $(patsubst $(KIT)/asap7sc7p5t_SEQ_%,$(OPEN_GATE)/asap7sc7p5t_SEQ_%,$(SLOW_LIBS))
-export ECO_SHIFT_FAST_LIBS = $(patsubst $(KIT)/asap7sc7p5t_SEQ_%,$(OPEN_GATE)/asap7sc7p5t_SEQ_%,$(FAST_LIBS))
 
-$(B)/12_eco_shift.odb: $(B)/12_eco_func.odb $(B)/stamps/eco_shift $(filter $(OPEN_GATE)/%,$(ECO_SHIFT_SLOW_LIBS) $(ECO_SHIFT_FAST_LIBS))
-	$(call openroad,eco_shift,flow/oitc_top/eco_shift.tcl,$<,$@,SLOW_LIBS="$(ECO_SHIFT_SLOW_LIBS)" FAST_LIBS="$(ECO_SHIFT_FAST_LIBS)")
+$(B)/12_eco_shift.odb: $(B)/12_eco_func.odb $(B)/stamps/eco_shift $(SHIFT_GATE_LIBS)
+	$(call openroad,eco_shift,flow/oitc_top/eco_shift.tcl,$<,$@,$(SHIFT_LIBS_ENV))
 
 .PHONY: eco-func eco-shift
 eco-func: $(B)/12_eco_func.odb
