@@ -205,7 +205,13 @@ cases. The T rows give the state at the runs that they name.
        alone. Twenty data inputs of the flush registers stay at -1.7 to -5.9
        ps in shift mode; the one traced starts at ``flush_ready``, whose
        budget's reference register is clocked 17.6 ps earlier in shift mode
-       than in the functional mode.
+       than in the functional mode. The likely cause: with ``test_mode``
+       holding the clock gates' ``SE`` at 1, OpenSTA passed no rising edge
+       through the kit's gates, so the shift sessions left the 26 gated
+       branches (the FIFO slots among them) unclocked and out of the mean
+       arrival, which sign-off counts. Both shift sessions now read Liberty
+       copies without the gates' falling-arc condition (commits
+       ``b434bae``, ``6146098``); not yet measured.
      - open: top-eco-05 not yet signed off
    * - T5
      - Group 6's reset synchronizer stood 50.0 ps from the mean arrival,
@@ -237,13 +243,15 @@ cases. The T rows give the state at the runs that they name.
      - Each top ECO round routed every net again, 2.5 h.
      - medium
      - The ECO routes again the nets whose pins or cells changed, pin swaps
-       counted, and the nets whose guides pass within 0.5 um of a changed cell
-       or of a marker that the route left; every other net keeps its wires.
-       Two probes on the tile, which routed only the changed nets, stopped
-       at 70 and 61 markers. At the top (top-eco-05, 14,816 of 45,411 nets)
-       its first pass reached 575,735 markers half-way and was stopped, so
-       the top's ECO routes every net again until the cause is found.
-     - open: top-eco-05; runs/oitc_top_routing.rst
+       counted; every other net keeps its wires and its guide, and the
+       router's first three passes route only the unwired nets. Earlier
+       versions took the kept nets' guides off, which left markers that no
+       pass could clear (tile probes 01 to 03 at 61 to 70 markers, and
+       575,735 half-way through the first pass at the top, top-eco-05).
+       With every guide kept, a tile edit of 61 cells routed clean in six
+       passes at 44% of a full route's CPU time (tile-ecoroute-probe-04).
+       Not yet run at the top.
+     - open: tile-ecoroute-probe-04; runs/oitc_top_routing.rst
    * - T9
      - The top's cell count was not reconciled with synthesis.
      - low
@@ -281,8 +289,11 @@ cases. The T rows give the state at the runs that they name.
        -70.4 ps on 5,002 endpoints and the ECO added 2,072 hold buffers; the
        late flush registers came 51 ps before the reference register at SS.
      - high
-     - The trunk's nets are on a rule of twice the width and spacing, which
-       the tree's estimate sees (mean arrival 78 ps lower at SS); routed
-       parasitics for its tuning are not yet in the flow.
-     - open: top-route-06, top-eco-05, top-cts-18 (not routed);
+     - The trunk's nets are on a rule of twice the default spacing. At twice
+       the width as well (top-cts-18), the wires met the default vias in
+       shapes that are not rectangles on layers that must hold only
+       rectangles, and the route kept about 160 such markers (top-route-07,
+       stopped). Routed parasitics for the tree's tuning are not yet in the
+       flow.
+     - open: top-route-06, top-eco-05, top-route-07 (stopped);
        runs/oitc_top_routing.rst

@@ -573,3 +573,62 @@ one edge in brackets. The worst setup path of top-grt-12 is a scan input in grou
 ``flush_valid`` again trade their slack against each other (sum +8.3 ps, against +4.0 in top-grt-11).
 Whether the rule brings the routed trunk's delay to the estimate is known only after routing; the
 route of top-grt-12 is the next long run.
+
+Detailed route of top-grt-12 (top-route-07)
+-------------------------------------------
+
+The route of top-grt-12 ran at twelve threads with nothing else heavy beside it (a tile probe at
+three threads for its first hour). It was stopped after thirteen passes and 3 h 14 min, since one
+kind of marker had stopped falling:
+
+============= ======== ======= ======= ======= ======= ======= ======= ======= =======
+pass          1        2       3       4       5       7       9       11      13
+============= ======== ======= ======= ======= ======= ======= ======= ======= =======
+markers       26,263   5,290   4,185   1,180   731     533     459     282     209
+Rect Only     1,444    542     572     288     219     174     180     168     159
+============= ======== ======= ======= ======= ======= ======= ======= ======= =======
+
+At the last pass 129 of the Rect Only markers were on M5 and 18 on M4. The technology LEF gives
+every routing layer from M2 to M7 the ``LEF58_RECTONLY`` property, so each layer's shapes must be
+rectangles. A trunk wire at twice the default width meets the default vias, whose metal is as wide
+as a default wire, and the union of the two is not a rectangle where the via's enclosure passes the
+wire's end. top-route-06, whose trunk had the default width and whose clock roots carried the tree
+builder's own rules (twice the spacing, the default width), had no such marker. A scratch route of
+the rule's nets alone, started to confirm this on the layout, was stopped with the route before its
+first pass ended and gave no figure.
+
+``flow/oitc_top/cts.tcl`` therefore now spaces the trunk at twice the default and keeps the default
+width (commit ``6146098``). The coupling that made the control tap slow after routing (T13) is what
+the spacing cuts; the resistance stays, and the wire estimate that the tree is tuned on no longer
+sees the rule, so the tree's latency should return near top-cts-17's. Whether the routed trunk then comes
+within a few ps of the estimate is known only after the next route.
+
+Clock gates held open in the shift sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff help closing`` warns that a clock gate whose ``ENA`` or ``SE`` is held at 1 passes no
+rising edge in OpenSTA, so the flow leaves the registers behind it untimed, while sign-off times them.
+The kit's ``ICGx*`` cells give their falling arc from ``CLK`` to ``GCLK`` the condition
+``(ENA) + (!ENA * SE)`` (ten cells in each sequential library). In shift mode ``test_mode`` holds every
+gate's ``SE`` at 1, the condition holds, and OpenSTA then disables the gate's unconditioned rising
+arc. The top has 26 such gates, on the flush FIFO's slots and the groups' chain registers, so the
+tree's and the ECO's shift sessions had every one of those registers without a clock: their removal
+and hold went unchecked there, and they were left out of the mean arrival that the port budgets
+count from. That is the likeliest cause of the shift mode's 17.6 ps earlier reference register for
+``flush_ready`` in top-eco-05 (above): the FIFO slots' clock comes late, and without them the mean
+falls.
+
+A probe on top-grt-13's database (placement parasitics, sign-off's shift constraints) measured it.
+With the kit's Liberty, OpenSTA clocks 1,099 registers on ``core_clk`` in shift mode, and the mean
+arrival is 605.3 ps at SS and 396.9 ps at FF. With the corrected copies it clocks 7,755, and the mean
+is 597.8 and 394.8 ps, the same as the functional mode's on that database (a second probe, with the
+functional constraints). The worst shift-mode hold at FF on the flush registers' data inputs there is
++11.0 ps (``flush_data[247]``), and the tree's own shift report (its ten worst endpoints at FF) now
+lists six FIFO slot inputs, where top-cts-18's listed none.
+
+Both shift sessions now read run-time copies of the sequential libraries without that one
+condition (``$(B)/kit_open_gate``, made by a rule in ``flow/oitc_top/stages.mk`` that fails unless it
+found and removed the condition; on a library without clock gates it stopped with "0 gate
+conditions"). The project's flat timing script already mended its copies the same way. The functional
+sessions are unaffected: there ``SE`` is held at 0 and ``ENA`` is free, so the condition is not
+decided.

@@ -117,3 +117,6 @@ tile-ecoroute-probe-03,oitc_tile,ECO route probe (stopped),,,,,,62,,,,"as probe-
 top-cts-18,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"the flow of this commit at twelve threads on top-place-ctl80 (run in a scratch folder, then taken into the build): the trunk's 31 nets on a rule of twice the width and spacing; mean clock arrival 517.3 ps at SS and 317.4 ps at FF (595.3 and 393.5 in top-cts-17); 2208 hold buffers"
 top-grt-12,oitc_top,global route,SS/FF placement RC (func),-11.0,-22.4,7.0,726,,86584,,0.0,"top-cts-18: overflow 726 (M2 104, M4 308, M6 40, M7 254; largest 6 on one M6 edge), 797496 um; func constraints with placement parasitics: setup -11.0 ps at SS (group 1 chain_data_in[11] scan input), flush_ready -5.1 ps (flush_pixel[7]), flush_valid +13.4 ps, hold +7.0 ps at FF; not routed"
 tile-ecoroute-probe-04,oitc_tile,ECO route probe,,,,,,0,,,,"scratch, on the edit of probe-03 (61 cells changed; the repair session's incremental global route had already taken the wires off the 122 changed nets): every other net keeps its wires and its guide, 3 threads: 211, 77, 71, 3, 3, 0 markers in six passes (the first three route only the unwired nets), 52 min and 286 CPU minutes against 655 for the tile's full route; the earlier probes' stall came from taking the kept nets' guides off"
+top-route-07,oitc_top,detailed route (stopped),,,,,,209,,,,"top-grt-12 at 12 threads, flow of commit 9d72067: 26263, 5290, 4185, 1180, 731, 583, 533, 503, 459, 337, 282, 254, 209 markers in thirteen passes (3 h 13 min, peak 27.3 GB); Rect Only markers 1444 in the first pass, then 174 to 159 from the seventh to the thirteenth (129 on M5, 18 on M4 at the last), from the trunk's wires at twice the width; stopped as not converging, no database"
+top-cts-19,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"the flow of commit 6146098 at twelve threads on top-place-ctl80: the trunk spaced at twice the default and at the default width; the tree's estimate does not see spacing, so the tree is top-cts-17's (mean clock arrival 595.3 ps at SS and 393.5 at FF, 2194 hold buffers); the tree's shift session with the open-gate Liberty: -40.3 ps before, 4 hold buffers, +5.7 ps, six FIFO slot inputs among its ten worst at FF"
+top-grt-13,oitc_top,global route,SS/FF placement RC (func),-5.2,-5.2,-2.3,525,,,,0.0,"top-cts-19: overflow 525 (M2 102, M4 116, M6 36, M7 258; largest 2 on one edge), 798628 um; func constraints with placement parasitics: setup -5.2 ps at SS (flush_valid), flush_ready's worst +9.2 ps (FIFO count), hold -2.3 ps at FF (flush_data[247]); port registers within 31.1 ps of the mean at SS; shift mode with the open-gate Liberty: 7755 core_clk registers clocked (1099 with the kit's), mean arrival 597.8/394.8 ps as in func, hold +5.1 ps"

@@ -45,8 +45,9 @@ Figures of the current flow come from the runs of commit `8bdcf04` and later
 named in the table (the tile's routed and signed-off figures from the flow of
 commit `d4e117c`, the top's tree on that tile in top-cts-13 from the flow
 of commit `dccdb2f`, top-grt-11 from the flow of commit `0935b6f`,
-and top-route-06 and top-eco-05 from the flow of the commit that adds them
-to `runs/runs.csv`); the others from the whole sign-off runs of the earlier
+top-route-06 and top-eco-05 from the flow of the commit that adds them
+to `runs/runs.csv`, and top-cts-19 and top-grt-13 from the flow of commit
+`6146098`); the others from the whole sign-off runs of the earlier
 flow (top-signoff-03 on commit `b0cce56`, tile-signoff-05 on commit
 `9fea67a`). Each run is a row of `runs/runs.csv`, and the recorded sign-off
 figures are in `runs/signoff.csv`.
@@ -101,41 +102,50 @@ Closed:
   their runs.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
-- the top on the signed-off tile: routed (top-route-06: 22,071 markers in
-  the first pass, 19 after forty, all on chain bus nets at the tiles' edges
-  and on M6 beside the reserved bands, 2 h 33 min at 12 threads). Its ECO
+- the top on the signed-off tile: routed once (top-route-06: 22,071 markers
+  in the first pass, 19 after forty, 2 h 33 min at 12 threads). Its ECO
   (top-eco-05) found hold at -70.4 ps on 5,002 endpoints, nearly all in the
   output FIFO, because the four repeaters of the clock tap to the control
-  region, routed on M4 and M6 without a wide-wire rule, are 52 ps slower at
-  FF than the M5 estimate that the tree was tuned on, and the FIFO slots'
-  clock arrives 91 ps later (runs/oitc_top_routing.rst). It added 2,072 hold
-  buffers (+8.0 ps) and left setup at -9.6 ps at SS on the flush output
-  register and group 7's `frag_valid`; the late flush registers now come
-  before the reference register, so `flush_ready` has no margin. The fix
-  is to route the trunk with a wide, widely spaced rule (in the flow, not
-  yet routed) and to tune the tree on global-route parasitics (not yet in
-  the flow), then rebuild from the tree. The ECO's shift session, narrowed
-  to the resets, ran once (two hold buffers); twenty data inputs of the
-  flush registers stay at -1.7 to -5.9 ps of hold in shift mode, where the
-  flush port's reference register is clocked 17.6 ps earlier than in the
-  functional mode. The ECO's route now takes the changed nets and the nets
-  within 0.5 um of a changed cell or a router marker (14,816 of 45,411
-  nets), but its first run at the top reached 575,735 markers half-way
-  through its first pass (a full route's first pass ends near 22,000) and
-  was stopped, so the top's ECO routes every net again for now; no final
-  database, GDS or sign-off of this top exists yet. The trunk's rule is in
-  the flow from commit `bc0e414` and has been run only through the global
-  route (top-cts-18, top-grt-12: overflow 726, mean clock arrival 78 ps
-  lower at SS);
+  region, routed on M4 and M6 beside signal wires, are 52 ps slower at FF
+  than the M5 estimate that the tree was tuned on (runs/oitc_top_routing.rst);
+  it added 2,072 hold buffers (+8.0 ps) and left setup at -9.6 ps at SS on
+  the flush output register and group 7's `frag_valid`. The first fix, the
+  trunk at twice the width and spacing, could not be routed: every routing
+  layer of the kit holds rectangles only, and the wide wires kept about 160
+  Rect Only markers at the default vias (top-route-07, stopped after
+  thirteen passes). The trunk is now spaced at twice the default and keeps
+  the default width (commit `6146098`); its tree and global route
+  (top-cts-19, top-grt-13: overflow 525; on placement parasitics setup
+  -5.2 ps at SS on `flush_valid` and hold -2.3 ps at FF, as in top-grt-11,
+  whose tree it repeats) were run, and its detailed route
+  (top-route-08) was started in this session and is not recorded at this
+  commit. No final database, GDS or sign-off of a top on the signed-off
+  tile exists yet. Tuning the tree on routed-like parasitics is not in the
+  flow;
+- the shift sessions of the tree and of the ECO: OpenSTA passed no clock
+  through the kit's clock gates while `test_mode` held them open, so both
+  sessions left the 26 gated branches (the FIFO slots among them) untimed
+  and out of the port budgets' mean arrival, which sign-off counts. That is
+  the likely cause of the twenty flush-register inputs at -1.7 to -5.9 ps in
+  shift mode after top-eco-05. Both sessions now read Liberty copies without
+  the gates' falling-arc condition (commits `b434bae`, `6146098`); the
+  tree's shift report now lists FIFO slots among its worst endpoints, and
+  the ECO's has not run with it;
 - the top's timing and clocks as last signed off (top-signoff-03), the banks'
   lead, which must also stay under 136 ps at every corner for the tile's
   read data, and flat timing: the tile's views carry its nominal
   constraints, about 11 ps kinder in hold at FF and 16 ps in setup at SS than
   flat timing; the top's hold repair now keeps that margin (+12.2 ps at the
   tiles' inputs on the views, top-grt-07), its setup repair does not yet;
-- the incremental ECO route: both levels' ECOs route every net again; three
-  probes on the tile stopped at 70, 61 and 62 markers, and the top's first
-  run diverged (top-eco-05);
+- the incremental ECO route: the top's ECO now routes only the changed
+  nets and keeps every other net's wires and guide (commit `2df62f3`). On
+  the tile's routed database a 61-cell edit routed clean in six passes at
+  44% of a full route's CPU time (tile-ecoroute-probe-04), where the earlier
+  version, which took the kept nets' guides off, stalled at 61 to 70 markers
+  and diverged at the top (top-eco-05). Not yet run at the top. The top's
+  ECO also repairs setup with 16 ps more uncertainty at the tiles' clock
+  pins (commit `9fcda2e`), the flat-timing difference of item 7; not yet
+  run;
 - `make handoff`, written and run on scratch databases but not yet on final
   ones of both levels;
 - release 1.0.
