@@ -211,8 +211,14 @@ cases. The T rows give the state at the runs that they name.
        branches (the FIFO slots among them) unclocked and out of the mean
        arrival, which sign-off counts. Both shift sessions now read Liberty
        copies without the gates' falling-arc condition (commits
-       ``b434bae``, ``6146098``); not yet measured.
-     - open: top-eco-05 not yet signed off
+       ``b434bae``, ``6146098``). On top-grt-13's database the shift mode
+       then clocks 7,755 core registers against 1,099 and its mean arrival
+       is the functional mode's; on top-route-06's no flop data input is
+       among its twenty worst hold endpoints. The shift session repairs the
+       scan inputs as
+       well as the resets, since a BIST register's scan input stood at -1.4
+       ps in shift mode after the functional repair (eco-shift-probe-01).
+     - open: not yet signed off; runs/oitc_top_routing.rst
    * - T5
      - Group 6's reset synchronizer stood 50.0 ps from the mean arrival,
        behind a far-sink buffer.

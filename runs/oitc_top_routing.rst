@@ -626,6 +626,23 @@ functional constraints). The worst shift-mode hold at FF on the flush registers'
 +11.0 ps (``flush_data[247]``), and the tree's own shift report (its ten worst endpoints at FF) now
 lists six FIFO slot inputs, where top-cts-18's listed none.
 
+The ECO's repair sessions of the current flow were then run in a scratch folder on top-route-06's
+routed database, whose tree is the same as top-cts-19's (eco-shift-probe-01; no route). The
+functional session gave top-eco-05's figures (setup -9.6 ps at SS, hold +8.0 ps at FF, 2,111 new or
+resized cells); with the tiles' clock pins at 43 ps of setup uncertainty its setup stood at -25.6 ps,
+which sizing did not improve. In the shift session with the corrected Liberty, before any repair, the
+twenty worst endpoints on ``core_clk`` at FF are scan inputs, and no flop data input is among them:
+the flush registers' data inputs that top-eco-05 left at -1.7 to -5.9 ps no longer fail. The worst is
+-1.4 ps at the scan input of a BIST address register (``group[0].bank[0].u_bank_mux.mbist_addr[5]``),
+after the functional session had repaired hold to 8 ps in the functional mode (why the two modes
+differ there was not traced), and the session narrowed to the resets (top-eco-05) would have left it. The session now repairs the scan
+inputs, the scan outputs and the resets' removal, and leaves hold at the flops' data inputs, the
+clock gates' enables, the banks' inputs and the tiles' functional inputs, and from the functional
+input ports, to the functional session (``flow/oitc_top/eco_shift.tcl``). At its old margin of 12 ps
+that took 420 hold buffers, lifting scan paths that the functional session had left at 8 ps; at the
+functional session's 8 ps it took 6, and the worst shift-mode hold is +8.0 ps on the session's
+estimate.
+
 Both shift sessions now read run-time copies of the sequential libraries without that one
 condition (``$(B)/kit_open_gate``, made by a rule in ``flow/oitc_top/stages.mk`` that fails unless it
 found and removed the condition; on a library without clock gates it stopped with "0 gate

@@ -120,3 +120,4 @@ tile-ecoroute-probe-04,oitc_tile,ECO route probe,,,,,,0,,,,"scratch, on the edit
 top-route-07,oitc_top,detailed route (stopped),,,,,,209,,,,"top-grt-12 at 12 threads, flow of commit 9d72067: 26263, 5290, 4185, 1180, 731, 583, 533, 503, 459, 337, 282, 254, 209 markers in thirteen passes (3 h 13 min, peak 27.3 GB); Rect Only markers 1444 in the first pass, then 174 to 159 from the seventh to the thirteenth (129 on M5, 18 on M4 at the last), from the trunk's wires at twice the width; stopped as not converging, no database"
 top-cts-19,oitc_top,clock tree,SS+FF placement RC,,,,,,,,0.0,"the flow of commit 6146098 at twelve threads on top-place-ctl80: the trunk spaced at twice the default and at the default width; the tree's estimate does not see spacing, so the tree is top-cts-17's (mean clock arrival 595.3 ps at SS and 393.5 at FF, 2194 hold buffers); the tree's shift session with the open-gate Liberty: -40.3 ps before, 4 hold buffers, +5.7 ps, six FIFO slot inputs among its ten worst at FF"
 top-grt-13,oitc_top,global route,SS/FF placement RC (func),-5.2,-5.2,-2.3,525,,,,0.0,"top-cts-19: overflow 525 (M2 102, M4 116, M6 36, M7 258; largest 2 on one edge), 798628 um; func constraints with placement parasitics: setup -5.2 ps at SS (flush_valid), flush_ready's worst +9.2 ps (FIFO count), hold -2.3 ps at FF (flush_data[247]); port registers within 31.1 ps of the mean at SS; shift mode with the open-gate Liberty: 7755 core_clk registers clocked (1099 with the kit's), mean arrival 597.8/394.8 ps as in func, hold +5.1 ps"
+eco-shift-probe-01,oitc_top,ECO repair sessions (scratch),SS/FF extracted (func; shift),-9.6,-13.4,8.0,,,,,,"scratch, the top's ECO repair sessions of commit 9fcda2e and later on top-route-06's routed database (the same tree as top-cts-19) at 3 threads, no route: func before -71.3 ps setup and -70.4 ps hold as in top-eco-05; setup repair with 43 ps at the tiles' clock pins -25.6 ps, -9.6 ps once taken off; hold +8.0 ps; 2111 new or resized cells. Shift session with the open-gate Liberty: worst hold before repair -1.4 ps at FF on a BIST address register's scan input (group[0].bank[0] mbist_addr[5]), no flop data input among the twenty worst (top-eco-05 had twenty flush-register data inputs at -1.7 to -5.9 ps); narrowed to the resets it would leave that scan input; with scan inputs included at the 12 ps margin 420 hold buffers, at 8 ps 6 buffers and +8.0 ps; 3625 changed nets for the ECO route"

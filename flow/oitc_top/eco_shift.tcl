@@ -23,15 +23,33 @@ puts "eco_shift: before"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Only the resets' removal is repaired here. Every other hold check is also in the functional mode,
-# whose session repaired hold with setup in view; repaired here, a data path's hold is weighed only
-# against shift's 10 ns period. In top-eco-04 this session, repairing every endpoint to its margin,
-# put a 39 ps hold buffer on flush_ready, the functional mode's worst setup path, and setup there fell
-# from -21.6 to -41.2 ps (top-signoff-03). These two lines narrow this session's repair only; they
-# are not constraints of the design, and sign-off reads the shift mode's own.
-set_false_path -hold -from [all_registers]
-set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(rst_n|hresetn)$}]
+# Only what moves in shift mode is repaired here: scan data into the flops' and the tiles' scan inputs,
+# the scan outputs, and the resets' removal through the synchronizers' test bypass. With scan_en high
+# no flop loads its functional data input, the clock gates are held open, and the banks' and the
+# tiles' functional inputs carry nothing, so hold at those pins, and from the functional input ports,
+# is left to the functional session, which weighs it against setup. In top-eco-04 this session, then
+# repairing every endpoint to its margin, put a 39 ps hold buffer on flush_ready, the functional mode's
+# worst setup path, and setup there fell from -21.6 to -41.2 ps (top-signoff-03). top-eco-05 then
+# narrowed it to the resets alone, which left scan data short in shift mode (a BIST address
+# register's scan input at -1.4 ps on top-route-06's database after the functional repair,
+# eco-shift-probe-01).
+# These lines narrow this session's repair only; they are not constraints of the design, and sign-off
+# reads the shift mode's own.
+set functional [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "name == D"]
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+set enables [get_pins -quiet -of_objects $gates -filter "name == ENA"]
+set macro_inputs {}
+foreach cell [get_cells -quiet -filter "ref_name == fakeram7_256x256 || ref_name == $::env(TILE_CELL)" *] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {![regexp {/(clk|rst_n|scan_en|scan_in\[[0-9]+\])$} [get_full_name $pin]]} { lappend macro_inputs $pin }
+  }
+}
+puts "eco_shift: hold left to the functional session at [llength $functional] flop data inputs, [llength $enables] clock gate enables and [llength $macro_inputs] bank and tile inputs"
+set_false_path -hold -to [concat $functional $enables $macro_inputs]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(rst_n|hresetn|scan_in\[[0-9]+\])$}]
 set_false_path -hold -from [get_ports $data_inputs]
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -digits 1 -format end \
+  > $reports/eco_shift_repaired_fast.txt
 
 set before {}
 foreach inst [$block getInsts] {

@@ -189,10 +189,13 @@ export ECO_CLOCK_SINK_BUFFER = BUFx6f_ASAP7_75t_L
 export ECO_CLOCK_SINK_GROUP = 8
 export ECO_SLEW_MARGIN_PCT = 10
 export ECO_CAP_MARGIN_PCT = 10
-# Margins for the new route of every net, which moves each wire a little.
+# Margins for the new route of the changed nets and for the wires of the cells that the repair adds.
 export ECO_SETUP_MARGIN_PS = 10
 export ECO_HOLD_MARGIN_PS = 8
-export ECO_SHIFT_HOLD_MARGIN_PS = 12
+# The shift session now repairs the scan inputs too, whose hold the functional session has already
+# brought to its 8 ps in the functional mode; at 12 ps it added 420 buffers on top-route-06's database
+# to lift scan paths from 8 to 12 ps (eco-shift-probe-01), so it keeps the functional margin.
+export ECO_SHIFT_HOLD_MARGIN_PS = 8
 # The tiles' clock pins while setup is repaired: the SDC's 27 ps of setup uncertainty and the 16 ps
 # by which flat timing with the derates needs more setup at a tile's inputs than the views give; the
 # hold uncertainty stays the SDC's 8 ps.

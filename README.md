@@ -128,9 +128,15 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   and out of the port budgets' mean arrival, which sign-off counts. That is
   the likely cause of the twenty flush-register inputs at -1.7 to -5.9 ps in
   shift mode after top-eco-05. Both sessions now read Liberty copies without
-  the gates' falling-arc condition (commits `b434bae`, `6146098`); the
-  tree's shift report now lists FIFO slots among its worst endpoints, and
-  the ECO's has not run with it;
+  the gates' falling-arc condition (commits `b434bae`, `6146098`). The
+  shift mode then clocks 7,755 core registers against 1,099 and has the
+  functional mode's mean arrival (top-grt-13), and, run in a scratch folder
+  on top-route-06's database (eco-shift-probe-01), no flop data input is
+  among its worst hold endpoints; the ECO's shift session now
+  repairs the scan inputs too (a BIST register's scan input was at -1.4 ps
+  in shift mode after the functional repair; why it differs from the
+  functional mode was not traced), at the functional margin of
+  8 ps (6 buffers there);
 - the top's timing and clocks as last signed off (top-signoff-03), the banks'
   lead, which must also stay under 136 ps at every corner for the tile's
   read data, and flat timing: the tile's views carry its nominal
