@@ -643,6 +643,20 @@ that took 420 hold buffers, lifting scan paths that the functional session had l
 functional session's 8 ps it took 6, and the worst shift-mode hold is +8.0 ps on the session's
 estimate.
 
+After both repair sessions, the database that the ECO route would read (scratch, with the shift
+session at 8 ps) has 3,635 changed nets, every one without wires and with a guide, and every other
+signal net (41,780) keeps its wires and guide, so the new ECO route there would route exactly the
+changed nets. It was not run, since the route of top-grt-13 held the memory.
+
+The setup margin at the tiles' inputs was read on the same scratch database after the functional
+session (a probe with the extraction of top-route-06, sign-off's functional constraints). Without the
+margin, two tiles' ``frag_valid`` miss setup at SS (group 7 at -9.6 ps, group 0 at -3.8 ps); with 43
+ps at the tiles' clock pins four do (-25.6, -19.8, -13.3 and -9.9 ps), and every other tile input has
+more than 60 ps. Each of these paths runs from the port through the input buffer and three hold
+buffers of the tree's repair, 56 ps at SS, into the tile, whose clock pin is reached 338 ps before the
+port budget's reference register (382.5 against 720.0 ps at SS on that database). Sizing alone, the ECO's only setup
+move, did not recover them; whether they stand on top-route-08 is open.
+
 Both shift sessions now read run-time copies of the sequential libraries without that one
 condition (``$(B)/kit_open_gate``, made by a rule in ``flow/oitc_top/stages.mk`` that fails unless it
 found and removed the condition; on a library without clock gates it stopped with "0 gate
