@@ -168,7 +168,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 |---|---|
 | `make ci` | the test command: lock, model tests, the bench with coverage and mutants, the four-state reset simulation, the tile's flow through the scan stitch with its checks and scan shift, the top's synthesis and the early sign-off of both levels |
 | `make tile-views` | the tile's flow to its routed views, one target a stage (`tile-synth`, `tile-floorplan`, ... `tile-cts`, `tile-straps`, ... `tile-eco`, `tile-final`, `tile-gds`) |
-| `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-eco-func`, `top-eco-shift`, `top-eco`, `top-final`); the top's ECO repairs in sign-off's functional and shift modes and then routes every signal net again (an incremental route, `ECO_ROUTE_ALL = 0`, is written but diverged at the top) |
+| `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-eco-func`, `top-eco-shift`, `top-eco`, `top-final`); the top's ECO repairs in sign-off's functional and shift modes and then routes again only the nets that the repair changed, keeping every other net's wires and guide (`ECO_ROUTE_ALL = 1` routes every signal net again; the incremental route is proven on the tile only) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC a mode, tile pin order) |
 | `make tile-ir-map` | the tile's own drop maps at the virus power (`TILE_IR_DB`, `TILE_IR_NAME`) |
 | `make bench`, `make function` | the testbench on the RTL, and with coverage and mutants, through sign-off |
