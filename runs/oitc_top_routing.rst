@@ -656,6 +656,13 @@ more than 60 ps. Each of these paths runs from the port through the input buffer
 buffers of the tree's repair, 56 ps at SS, into the tile, whose clock pin is reached 338 ps before the
 port budget's reference register (382.5 against 720.0 ps at SS on that database). Sizing alone, the ECO's only setup
 move, did not recover them; whether they stand on top-route-08 is open.
+The tile's views show why ``frag_valid`` alone: its setup constraint is +65.6 ps at SS where the
+other fragment pins have -51 to -68 ps, and its hold constraint is 99.1 ps at FF where theirs
+are 84 to 96 ps (the first values of each table in ``oitc_tile_slow.lib`` and ``oitc_tile_fast.lib``).
+Inside the tile the valid bit probably reaches logic both far from the pin and close to it (not traced), so the top must
+delay it for hold and hurry it for setup at once; the three hold buffers are the price of the first.
+A fix belongs in the tile (the valid bit's first register at the pin) or in the top's tree (the
+tiles' clock pins later against the reference register); neither is made.
 
 Both shift sessions now read run-time copies of the sequential libraries without that one
 condition (``$(B)/kit_open_gate``, made by a rule in ``flow/oitc_top/stages.mk`` that fails unless it
