@@ -659,8 +659,13 @@ move, did not recover them; whether they stand on top-route-08 is open.
 The tile's views show why ``frag_valid`` alone: its setup constraint is +65.6 ps at SS where the
 other fragment pins have -51 to -68 ps, and its hold constraint is 99.1 ps at FF where theirs
 are 84 to 96 ps (the first values of each table in ``oitc_tile_slow.lib`` and ``oitc_tile_fast.lib``).
-Inside the tile the valid bit probably reaches logic both far from the pin and close to it (not traced), so the top must
-delay it for hold and hurry it for setup at once; the three hold buffers are the price of the first.
+A probe on the signed-off tile's final database (its own constraints and extraction) traced both
+ends. The longest path at SS runs from the pin through six cells to the skid registers' data inputs
+(``u_frag_in.skid_rgba[20]``): the valid bit gates the load enable of every skid register, through an
+AND2, an AND3, one BUFx6f for the fanout, the enable mux and a 37.4 ps hold buffer, 306 ps from the
+pin. The shortest at FF runs through five cells to ``u_frag_in.ready_q``, 54 ps from the pin. So the
+top must delay the valid bit for hold and hurry it for setup at once; the three hold buffers at the
+top are the price of the first.
 A fix belongs in the tile (the valid bit's first register at the pin) or in the top's tree (the
 tiles' clock pins later against the reference register); neither is made.
 
