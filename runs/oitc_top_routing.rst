@@ -603,6 +603,12 @@ the spacing cuts; the resistance stays, and the wire estimate that the tree is t
 sees the rule, so the tree's latency should return near top-cts-17's. Whether the routed trunk then comes
 within a few ps of the estimate is known only after the next route.
 
+The route of top-grt-13 (top-route-08, trunk spaced only) had no Rect Only marker in any of its first
+fourteen passes: 23,761, 4,260, 3,207, 637, 403, 220, 154, 119, 112, 108, 92, 48, 34 and 34 markers
+(top-route-06, with the default trunk rule, had 22,071, 4,441, 3,245, 732, 514 and 355 in its first six).
+At the fourteenth pass 16 of the 34 were shorts on M6 and the rest spacing and shorts on M2 to M4. The
+route was still running when this was written, 2 h 27 min in; its end is not recorded here.
+
 Clock gates held open in the shift sessions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
