@@ -300,7 +300,7 @@ cases. The T rows give the state at the runs that they name.
        shapes that are not rectangles on layers that must hold only
        rectangles, and the route kept about 160 such markers (top-route-07,
        stopped). Spaced only, the trunk gave no such marker (top-route-08,
-       34 markers after fourteen passes, still running when recorded).
+       4 markers left after forty passes, on chain bus nets).
        Routed parasitics for the tree's tuning are not yet in the flow.
      - open: top-route-06, top-eco-05, top-route-07 (stopped), top-route-08;
        runs/oitc_top_routing.rst

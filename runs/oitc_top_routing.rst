@@ -606,8 +606,12 @@ within a few ps of the estimate is known only after the next route.
 The route of top-grt-13 (top-route-08, trunk spaced only) had no Rect Only marker in any of its first
 fourteen passes: 23,761, 4,260, 3,207, 637, 403, 220, 154, 119, 112, 108, 92, 48, 34 and 34 markers
 (top-route-06, with the default trunk rule, had 22,071, 4,441, 3,245, 732, 514 and 355 in its first six).
-At the fourteenth pass 16 of the 34 were shorts on M6 and the rest spacing and shorts on M2 to M4. The
-route was still running when this was written, 2 h 27 min in; its end is not recorded here.
+At the fourteenth pass 16 of the 34 were shorts on M6 and the rest spacing and shorts on M2 to M4.
+From pass 15 to pass 40 it stood between 4 and 16, and it ended with 4 after 2 h 47 min (peak 26.6
+GB; 713,576 um of wire, 543,398 vias): two shorts of ``group[2].u_flush_group.chain_east[209]`` with
+VDD on M6, and two spacing markers on M2 and M4 between a ``chain_east`` net and a tile's outline in
+groups 5 and 6, again chain bus nets at the tiles' edges as in top-route-06 (19 left there). Its
+database is ``build/oitc_top/11_route.odb``; no ECO has run on it yet.
 
 Clock gates held open in the shift sessions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -118,8 +118,9 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   (top-cts-19, top-grt-13: overflow 525; on placement parasitics setup
   -5.2 ps at SS on `flush_valid` and hold -2.3 ps at FF, as in top-grt-11,
   whose tree it repeats) were run, and its detailed route
-  (top-route-08) had no Rect Only marker and stood at 34 markers after
-  fourteen passes when this commit was made; its end is not recorded here. No final database, GDS or sign-off of a top on the signed-off
+  (top-route-08) had no Rect Only marker and ended with 4 markers after
+  forty passes (2 h 47 min), on chain bus nets at the tiles' edges; no ECO
+  has run on it yet. No final database, GDS or sign-off of a top on the signed-off
   tile exists yet. Tuning the tree on routed-like parasitics is not in the
   flow;
 - the shift sessions of the tree and of the ECO: OpenSTA passed no clock
