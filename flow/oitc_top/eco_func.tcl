@@ -136,7 +136,55 @@ unset_clock_uncertainty -setup -hold $tile_clocks
 eco_summary "after setup repair"
 
 # 4. hold
+# The fanout cone of each port in ECO_HOLD_KEEP_CONE stays out of hold repair up to the nets that
+# drive only register inputs, so that a hold buffer there delays one register and not the cone's
+# shared enable. On top-route-08 the repair put a BUFx2 (hold10361) after the AO32 of the output
+# FIFO's read enable, on flush_ready's paths to the FIFO's read pointer and to all 256 flush output
+# registers; timed in this session at +9.9 ps, the routed path took 74.9 ps in it and ended at
+# -28.2 ps at SS (top-final-09).
+proc cone_keep_nets {ports} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach cell [all_registers] { dict set registers [get_full_name $cell] 1 }
+  set keep {}
+  foreach port $ports {
+    set drivers [list [[$block findBTerm $port] getNet]]
+    foreach cell [get_fanout -from [get_ports $port] -only_cells] {
+      # the list holds the top cell too, for the port itself
+      if {$cell eq [sta::top_instance] || [dict exists $registers [get_full_name $cell]]} continue
+      foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend drivers [$iterm getNet] }
+      }
+    }
+    foreach net $drivers {
+      # a net that reaches a port, or any cell other than a register, is kept
+      set to_register [expr {[llength [$net getBTerms]] == 0}]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {![dict exists $registers [[$iterm getInst] getName]]} { set to_register 0 }
+      }
+      if {!$to_register || !$loads} { dict set keep [$net getName] 1 }
+    }
+  }
+  set nets [get_nets [dict keys $keep]]
+  if {[llength $nets] != [dict size $keep]} {
+    error "eco_func: [dict size $keep] cone nets to keep, [llength $nets] found by name"
+  }
+  return $nets
+}
+set cone_keep {}
+if {[info exists ::env(ECO_HOLD_KEEP_CONE)] && [llength $::env(ECO_HOLD_KEEP_CONE)]} {
+  set cone_keep [cone_keep_nets $::env(ECO_HOLD_KEEP_CONE)]
+  if {![llength $cone_keep]} {
+    error "eco_func: no net found in the fanout cone of $::env(ECO_HOLD_KEEP_CONE)"
+  }
+  set_dont_touch $cone_keep
+  puts "eco_func: hold repair leaves [llength $cone_keep] nets of the fanout cone of $::env(ECO_HOLD_KEEP_CONE) alone"
+}
 repair_hold_keeping -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 0
+if {[llength $cone_keep]} { unset_dont_touch $cone_keep }
 eco_summary "after hold repair"
 
 # Only new and resized cells move: the others are locked while the new ones are legalized.

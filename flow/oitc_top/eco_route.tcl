@@ -125,6 +125,33 @@ if {!$::env(ROUTE_ECO_ALL) && $::env(ROUTE_ECO_SPLIT_ENDS)} {
   puts "eco_route: [llength $split] kept nets end a segment on a routing cell boundary, $added more are routed again"
 }
 
+# The routed database's own markers lie on kept nets (top-route-08: two shorts of group 2's
+# chain_east[209] with VDD on M6, two spacing markers of chain_east nets at tiles' outlines), which
+# the router would otherwise keep as they are. With ROUTE_ECO_DRC_REPORT naming the route stage's
+# marker report, every signal net named in it is routed again too.
+if {!$::env(ROUTE_ECO_ALL) && [info exists ::env(ROUTE_ECO_DRC_REPORT)] && $::env(ROUTE_ECO_DRC_REPORT) ne ""} {
+  set file [open $::env(ROUTE_ECO_DRC_REPORT)]
+  set text [read $file]
+  close $file
+  set markers [regexp -all {violation type:} $text]
+  set named {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: the marker report names net $name, which the database does not hold"
+    }
+    if {![$net isSpecial]} { dict set named $name 1 }
+  }
+  set added 0
+  foreach name [dict keys $named] {
+    if {![dict exists $touched $name]} {
+      dict set touched $name 1
+      incr added
+    }
+  }
+  puts "eco_route: the routed database's $markers markers name [dict size $named] signal nets, $added more are routed again"
+}
+
 set changed 0
 set kept 0
 set unguided {}

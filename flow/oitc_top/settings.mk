@@ -177,17 +177,18 @@ export ECO_TOUCHED = $(B)/reports/eco_touched.txt
 # other nets of every standard cell on a changed net, and a route that stops on a pin without an access
 # point (DRT-1231) runs again with that cell's nets unwired, at most ROUTE_ECO_RETRIES times. At the top
 # that stopped in the third pass each time (top-eco-07 on the scan enable of a register beside a new hold
-# buffer, top-eco-08 with the neighbours on another register's data input): the kept wires meet pins
-# where this session's pin access may put no access point inside the worker's box. Until that is
-# solved, every signal net is routed again on its guide (ROUTE_ECO_ALL = 1), as top-eco-04 and
-# top-eco-05 did, at about the route stage's cost. These names stay outside ECO_%, which the repair
-# sessions' stamps read.
-export ROUTE_ECO_ALL = 1
+# buffer, top-eco-08 with the neighbours on another register's data input). Both stopped nets kept a
+# segment that ends without extension on a global-routing cell boundary just short of the pin's access
+# point; ROUTE_ECO_SPLIT_ENDS routes such nets again too. The route of every net (ROUTE_ECO_ALL = 1,
+# top-eco-09) took 2 h 54 min and ended with 8 markers on chain bus nets at the tiles' outlines, one of
+# them a short that sign-off's LVS counts (top-signoff-09), so the ECO routes incrementally again, and
+# also routes again the nets that the route stage's own markers name (ROUTE_ECO_DRC_REPORT). These names
+# stay outside ECO_%, which the repair sessions' stamps read.
+export ROUTE_ECO_ALL = 0
 export ROUTE_ECO_NEIGHBOURS = 1
-# Kept nets whose wire ends a segment, with no extension, on a global-routing cell boundary are routed
-# again too (flow/oitc_top/eco_route.tcl): both DRT-1231 stops were on such nets. Not yet run in a route.
 export ROUTE_ECO_SPLIT_ENDS = 1
 export ROUTE_ECO_RETRIES = 2
+export ROUTE_ECO_DRC_REPORT = $(B)/reports/route_drc.rpt
 # the routed database's extraction, which both repair sessions read (flow/oitc_top/eco_extract.tcl)
 export ECO_EXTRACTED = $(B)/eco_extracted.spef
 export ECO_FUNC_SDC = sdc/oitc_top_func.sdc
@@ -206,6 +207,9 @@ export ECO_CAP_MARGIN_PCT = 10
 # Margins for the new route of the changed nets and for the wires of the cells that the repair adds.
 export ECO_SETUP_MARGIN_PS = 10
 export ECO_HOLD_MARGIN_PS = 8
+# flush_ready's fanout cone, up to the nets into single registers, stays out of the ECO's hold repair
+# (flow/oitc_top/eco_func.tcl says why)
+export ECO_HOLD_KEEP_CONE = flush_ready
 # The shift session now repairs the scan inputs too, whose hold the functional session has already
 # brought to its 8 ps in the functional mode; at 12 ps it added 420 buffers on top-route-06's database
 # to lift scan paths from 8 to 12 ps (eco-shift-probe-01), so it keeps the functional margin.
