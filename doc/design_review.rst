@@ -194,8 +194,14 @@ cases. The T rows give the state at the runs that they name.
        the reference register's clock arrival (sum 4.0 to 12.2 ps in
        top-grt-07, top-grt-09 and top-grt-10). After routing, the late
        registers were clocked 51 ps before the reference at SS (T13), and
-       the ECO left the flush output register's inputs at -9.6 ps.
-     - open: top-cts-10, top-cts-11, top-grt-09, top-grt-10, top-eco-05
+       the ECO left the flush output register's inputs at -9.6 ps. On the
+       signed-off tile the ECO's hold repair put a 74.9 ps buffer after the
+       read enable's AO32 (-33.1 ps at sign-off, top-signoff-04); the ECO
+       now keeps hold repair off the port's whole fanout cone except the
+       nets into single registers, and sign-off's setup is +2.6 ps at SS on
+       ``flush_ready`` (top-signoff-05), short of the 20 ps asked.
+     - open (margin): top-cts-10, top-cts-11, top-grt-09, top-grt-10,
+       top-eco-05, top-signoff-04, top-signoff-05
    * - T4
      - The ECO's shift session repaired hold on paths that carry no data in
        shift, among them ``flush_ready``.
@@ -224,8 +230,10 @@ cases. The T rows give the state at the runs that they name.
        behind a far-sink buffer.
      - medium
      - Each group's synchronizer hangs on a buffer of its own, tuned to the
-       group's mean. Within 7 ps of it on a scratch tree.
-     - open: the top is not yet rebuilt on the new tile
+       group's mean. Within 7 ps of it on a scratch tree. On the routed top
+       every port register is within 36.7 ps of the mean at SS, 33.0 ps at
+       TT and 36.4 ps at FF, against 45.5 ps.
+     - top-signoff-04, top-signoff-05
    * - T6
      - The banks' 60 to 80 ps lead held at FF only and was 110 ps at SS.
      - medium
@@ -243,8 +251,11 @@ cases. The T rows give the state at the runs that they name.
        so a path into a tile is about 11 ps kinder in hold at FF and 16 ps
        in setup at SS than flat. The top's hold repair scales the tiles'
        hold constraints by 1.14 (+12.2 ps at the tiles' inputs on the views);
-       the setup margin is not yet in the flow.
-     - open; top-grt-07, runs/own_checks_timing_ir.rst
+       flat hold now passes in every mode (+2.5 ps into the tiles at FF,
+       own-flat-routed-04). The ECO's setup repair keeps 43 ps at the tiles'
+       clock pins, but its hold repair does not, and the hold buffers on the
+       fragment valid ports leave setup into the tiles at -24.5 ps flat.
+     - open; top-grt-07, own-flat-routed-04, runs/own_checks_timing_ir.rst
    * - T8
      - Each top ECO round routed every net again, 2.5 h.
      - medium
@@ -266,10 +277,11 @@ cases. The T rows give the state at the runs that they name.
        with the other nets of every cell on a changed net routed too
        (top-eco-08). Both stops were on kept segments that end on a
        global-routing cell boundary a few nm short of the pin's access
-       point, the likely cause; those nets are now routed again too (not
-       yet tried), and the top's ECO routes every net again meanwhile
-       (top-eco-09).
-     - open: tile-ecoroute-probe-04; runs/oitc_top_routing.rst
+       point, the likely cause; those nets are now routed again too. With
+       them, and with the nets that the route stage's own markers name, the
+       incremental route of 2,984 nets ran its forty passes without a stop
+       in 1 h 58 min, against 2 h 54 min for every net (top-eco-10).
+     - tile-ecoroute-probe-04, top-eco-10; runs/oitc_top_routing.rst
    * - T9
      - The top's cell count was not reconciled with synthesis.
      - low
@@ -316,3 +328,24 @@ cases. The T rows give the state at the runs that they name.
        Routed parasitics for the tree's tuning are not yet in the flow.
      - open: top-route-06, top-eco-05, top-route-07 (stopped), top-route-08;
        runs/oitc_top_routing.rst
+   * - T14
+     - Every route of the top on this floorplan ended with markers on chain
+       bus nets at the tiles' outlines; on the final top, group 2's
+       ``chain_east[209]`` is shorted to VDD, to a bank's read data net and
+       into the tile, which fails sign-off's routing and LVS checks.
+     - high
+     - Cause found (probe on top-eco-10's database): the net's global-route
+       guide runs on M4 straight across the tile, which its abstract
+       obstructs, so the detailed router is led off the reserved M6 bands.
+       The global route accepts overflow (``-allow_congestion``, 525 at
+       top-grt-13). Not fixed: the likely fix is a guide in the bands for
+       such nets, or a global route without overflow over the tiles.
+     - open: top-signoff-04, top-signoff-05; runs/oitc_top_routing.rst
+   * - T15
+     - After the incremental ECO route two clock pins of the output FIFO's
+       counter stand at 61.2 ps of slew at TT, against 60 ps.
+     - medium
+     - Not traced to the wire yet. The route of the changed cells'
+       neighbours reroutes their clock nets too, after the repair session
+       judged the clock slew on the earlier wires. Not fixed.
+     - open: top-signoff-05

@@ -135,11 +135,11 @@ mean clock.
      - SS
      - TT
      - FF
-   * - ``core_clk``, mean arrival at the top's registers (the flow's final
-       report)
-     - 618.1 ps (top-eco-04)
-     - not recorded
-     - 418.9 ps (top-eco-04)
+   * - ``core_clk``, mean arrival at the top's registers (sign-off's clocks
+       check)
+     - 576.8 ps (top-signoff-05)
+     - 457.7 ps (top-signoff-05)
+     - 389.2 ps (top-signoff-05)
    * - ``core_clk``, tile registers behind the tile's clock pin (tile's
        routed views)
      - 218.0 ps, 195.4 to 240.6 ps (top-cts-04)
@@ -150,10 +150,10 @@ mean clock.
      - 286.4 ps (tile-signoff-06)
      - 205.2 ps (tile-signoff-06)
      - 159.3 ps (tile-signoff-06)
-   * - ``fabric_clk``, mean arrival
-     - not recorded
-     - not recorded
-     - not recorded
+   * - ``fabric_clk``, mean arrival at the top's port registers
+     - 60.6 ps (top-signoff-05)
+     - 43.8 ps (top-signoff-05)
+     - 34.3 ps (top-signoff-05)
    * - banks ahead of their tile's registers
      - 109.0 to 127.6 ps (top-cts-13)
      - not recorded
@@ -241,8 +241,8 @@ drivers and loads must be no weaker and no larger.
 In function the setup paths to ``scan_out`` are false, because a chain carries
 data only while it shifts. Sign-off also holds every register on a port path
 to within 5% of the period (45.5 ps at SS) of the mean arrival. In the
-*latest recorded* run one register stood at 50.0 ps (top-signoff-03, group
-6's reset synchronizer), which is open.
+*latest recorded* run every port register stood within 35.1 ps of it at SS,
+31.5 ps at TT and 37.1 ps at FF (top-signoff-05).
 
 The tile's own budgets, which the top meets at each tile instance, are derived
 in the specification (section Tile port budgets).
@@ -331,17 +331,17 @@ power:
      - VSS
      - run
    * - top, power of the virus workload at TT
-     - 180.1 mW in all
+     - 233.8 mW in all, each tile at 13.77 mW
      -
-     - top-signoff-03
+     - top-signoff-05
    * - tile alone, power of the virus workload at TT
      - 13.77 mW in the virus window
      -
      - tile-signoff-06
    * - top, worst drop
-     - 7.21 mV (1.03%)
-     - 6.17 mV (0.88%)
-     - top-signoff-03
+     - 9.46 mV (1.35%)
+     - 7.74 mV (1.11%)
+     - top-signoff-05
    * - tile alone, worst drop
      - 1.38 mV (0.20%)
      - 1.67 mV (0.24%)
@@ -359,29 +359,32 @@ power:
      - VDD
      - VSS
    * - ``group[0].u_tile``
-     - not recorded
-     - not recorded
+     - 13.48
+     - 10.91
    * - ``group[1].u_tile``
-     - not recorded
-     - not recorded
+     - 13.27
+     - 10.85
    * - ``group[2].u_tile``
-     - not recorded
-     - 9.60 (top-signoff-03, the worst of all instances)
+     - 11.81
+     - 9.39
    * - ``group[3].u_tile``
-     - not recorded
-     - not recorded
+     - 11.73
+     - 7.11
    * - ``group[4].u_tile``
-     - not recorded
-     - not recorded
+     - 12.49
+     - 8.04
    * - ``group[5].u_tile``
-     - not recorded
-     - not recorded
+     - 13.55 (the worst of all instances)
+     - 9.54
    * - ``group[6].u_tile``
-     - 9.19 (top-signoff-01)
-     - not recorded
+     - 13.36
+     - 9.66
    * - ``group[7].u_tile``
-     - 9.25 (top-signoff-01)
-     - not recorded
+     - 11.71
+     - 9.70
+
+All eight from top-signoff-05 with tile-signoff-06 (``make ir-report``); the
+smallest margin to 21 mV is 7.45 mV.
 
 Tile pin order
 ==============
@@ -521,20 +524,22 @@ are estimates:
 Not checked
 ===========
 
-- The top is not signed off. Its latest whole run (top-signoff-03) misses
-  setup by 41.2 ps at SS and hold by 12.2 ps at FF, and one port register
-  stands 50.0 ps from the mean arrival. Flat timing after its ECO
-  (own-flat-routed-03) misses hold into the tiles by 4.7 ps at FF.
+- The top is not signed off. Its latest whole run (top-signoff-05) meets
+  setup and hold in every mode at every corner, but fails on one chain bus
+  net of group 2 (``chain_east[209]``), shorted to VDD outside the reserved
+  M6 bands (routing, LVS, one DRC rule), and on two clock pins at 61.2 ps of
+  slew at TT against 60 ps. Flat timing (own-flat-routed-05) misses setup at
+  SS by 27.7 ps on paths from the fragment valid ports into the tiles.
 - The views that ``make handoff`` adds for the top (its Liberty at three
   corners and its abstract) and the mode constraints have not been read back
   by a timer, a router or a chip-level check. The top's Liberty was not
   compared with flat timing.
-- DRC of the top ran on the 232 of its 1,160 windows that sign-off draws. The
+- DRC of the top ran on the 242 of its 1,210 windows that sign-off draws. The
   kit has no LVS deck, so LVS traced metal to the cells' pins and extracted no
   device. The banks have no layout, so DRC and LVS see only their abstract.
 - No test patterns were generated. The scan shift simulation has no delays,
   and capture at speed is not timed as a mode of its own.
 - The kit has no electromigration or antenna rules, and the grid is signed off
   on static IR drop alone. Dynamic drop was not analysed.
-- The fabric clock's latency and every figure at the typical corner in the
-  tables above were not recorded.
+- The tile registers' latency behind the tile's clock pin at TT, and the
+  bank lead at TT and after routing, were not recorded.

@@ -157,3 +157,110 @@ coverage, bench, parasitics, corners, macros, power (180.1 mW at TT), gatesim, e
 constrained, sdc, ir, rtl, mutants, levels and goals. Antenna does not apply (the kit has no
 antenna rules). The ECO's shift session caused the setup loss (see the routing record), and its fix
 has not run.
+
+Fourth whole run, on the ECO's route of every net (top-signoff-04)
+------------------------------------------------------------------
+
+``signoff run signoff/oitc_top.toml --out build/signoff/oitc_top_final09 -j 4`` ran every check on
+``13_final.odb`` and ``oitc_top.gds`` of top-final-09 (the route of every net, top-eco-09, on
+top-route-08; see the routing record), the first whole run of a top on the signed-off tile
+(tile-signoff-06's views). It took 94 minutes at four jobs, the DRC deck and the mutants the longest,
+and ended ``SIGNOFF FAIL oitc_top``: 25 checks passed, slack is open, and routing, LVS, clocks and
+record failed. The figures were not recorded (see record below).
+
+============ ==========================================================================================
+check        top-signoff-04
+============ ==========================================================================================
+slack        setup -33.1 ps at SS in func and mbist, 42 of 24,669 endpoints (TNS -0.61 ns), every one
+             ``flush_ready`` to the output FIFO's read pointer and the flush output register, through
+             ``hold10361`` (the ECO's hold buffer after the read enable's AO32); hold +2.1 ps at FF
+             (group 4's BIST comparator into group 3's scan input), +17.0 ps at SS and +12.7 ps at TT;
+             shift setup +3.0 ns
+clocks       every item passes: the port registers stand within 36.7 ps of the mean arrival at SS
+             (``flush_data[29]``, one of the late registers), 33.0 ps at TT and 36.4 ps at FF
+             (group 6's reset synchronizer, early), against 45.5 ps; clock-pin slew 57.5 ps at TT
+             against 60 ps. The check failed only on its pending row, which is now removed (item 5).
+routing      8 router markers, on four ``chain_east`` nets where they meet a tile's outline: five
+             around group 2's ``chain_east[209]`` at (463.2, 38.46) um on M4 to M6, three spacing
+             markers on M2 and M4 in groups 0 and 5
+lvs          one short, group 2's ``chain_east[209]`` to ``bank[1].u_sram.rdata[200]`` on M4 at
+             (464.14, 38.46) um, the same place; no open
+record       die and core area, wire length and power differ from ``runs/signoff.csv``, which holds
+             top-signoff-03's figures on the earlier 1.57:1 tile
+ir           VDD 1.35% (9.46 mV, at group 5's tile), VSS 1.10% (7.73 mV at a clock buffer), against
+             1.8%, at 233.8 mW at TT (each tile at tile-signoff-06's 13.77 mW)
+drc          passes: 258 rules, 0 markers judged (262,107 stock markers in rules that stock blocks
+             break too are not judged)
+============ ==========================================================================================
+
+These checks passed as well: lock, size, placement, structure, design, grid, equiv, crossings,
+parasitics, electrical, macros, corners, coverage (98.9% of lines, 99.0% of branches), power, bench,
+exceptions, constrained, sdc, rtl, gatesim, mutants (28 of 30, 20 of 20 in control), levels and
+goals. The geometry of the short: ``chain_east[209]`` runs from the merge cell in the 4 um channel
+east of group 2's tile (``u_east_merge/_114_`` at x = 466.1 um) to a cell west of the tile (x =
+404.5 um), over the tile in its M6 bands; at the tile's east edge it must come down through the
+channel, where every M4 track at the bank's 0.144 um pitch carries a read data net from the bank's
+pin (x = 468.24 um) to the tile's (x = 464.02 to 464.26 um), and the router ended with the wire's via
+stack inside the tile's outline and an M4 stub on ``rdata[200]``'s track. Every route of the top on
+this floorplan so far has ended with markers of this class.
+
+Not run on this layout: the scan shift simulation of the top, the IR report per tile instance and
+new IR maps. Flat timing was run on it (own-flat-routed-04, ``runs/own_checks_timing_ir.rst``).
+
+Fifth whole run, after the ECO that keeps hold repair off ``flush_ready``'s cone (top-signoff-05)
+----------------------------------------------------------------------------------------------------
+
+``signoff run signoff/oitc_top.toml --out build/signoff/oitc_top -j 8`` ran every check on
+``13_final.odb`` and ``oitc_top.gds`` of top-final-10 (top-eco-10, flow of commit ``e63355b``), with
+tile-signoff-06's views, in 48 minutes, and ended ``SIGNOFF FAIL oitc_top``: 24 checks passed;
+routing, DRC, LVS, clocks and record failed, and slack failed only because its pending row had
+nothing left to cover.
+
+============ ==========================================================================================
+check        top-signoff-05
+============ ==========================================================================================
+slack        every item passes: setup +2.6 ps at SS in func and mbist (``flush_ready`` to
+             ``flush_pixel[11]``; ``u_flush.u_fifo.count[0]`` and ``flush_data[153]`` within 0.4 ps of
+             it), +111.7 ps at TT, +170.9 ps at FF, +3.0 ns in shift; hold +5.0 ps at FF
+             (``flush_ready`` to ``u_flush.u_fifo.count[4]``, -10.9 ps under the flow's constraints
+             in top-final-10), +14.4 ps at TT, +19.7 ps at SS; the pending row is removed
+clocks       port registers within 35.1 ps of the mean at SS, 31.5 ps at TT and 37.1 ps at FF (45.5
+             ps); clock-pin slew 61.2 ps at TT on two pins of ``u_flush.count`` (``count[2]`` the
+             worst), against 60 ps (57.5 ps in top-signoff-04)
+routing      16 markers in sign-off's count (12 in the router's report): shorts of group 2's
+             ``chain_east[209]`` with VDD on M6 over the tile and with the tile's outline on M2 to M6
+             at x = 463.2 um, spacing on M6; one spacing marker of group 5's ``chain_east[71]`` on M2
+lvs          one short: VDD, group 2's ``bank[1].u_sram.rdata[209]``, ``chain_east[209]`` and the
+             inside of group 2's tile
+drc          rule M6.AUX.3 (M6 may not bend), 2 markers at (463.18, 37.57) and (463.18, 37.60) um on
+             ``chain_east[209]``; the deck ran on 242 of the die's 1,210 windows; 261,919 markers in
+             17 rules that stock blocks break too are not judged
+record       die and core area, wire length, power and setup slack differ from ``runs/signoff.csv``
+             (top-signoff-03's figures); renewed by a run with ``--record`` (below)
+ir           VDD 1.35% (9.46 mV at group 5's tile), VSS 1.11% (7.74 mV), against 1.8%
+============ ==========================================================================================
+
+These checks passed as well: lock, size, placement, structure, design, grid, crossings, equiv,
+bench, parasitics, electrical, corners, coverage, macros, power (233.8 mW at TT), exceptions,
+constrained, sdc, gatesim, ir, rtl, mutants (28 of 30, 20 of 20), levels and goals.
+
+``chain_east[209]``'s route was read in the final DEF and in a probe (route-one-probe-01). The net runs
+from the merge cell in the channel east of group 2's tile to a cell in the channel west of it. Its
+wire crosses the tile on M6 at y = 46.032 um, the lowest track of the middle band, in pieces, and
+between them steps down on M7 to M6 runs at y = 40.272 and 35.024 um, outside the bands, over the
+tile's own M6 supply pins; at the east edge its via stack stands inside the tile's outline. Its
+global-route guide, kept through every ECO, runs on M4 from x = 404.1 to 466.3 um in one routing cell
+row (y = 39.3 to 39.9 um), straight across the tile, whose abstract obstructs M1 to M6 but for the
+bands. The global route accepts overflow (``-allow_congestion``; 525 at top-grt-13), so a net can be
+given a guide through the tile, and the detailed router, which keeps near its guide, then leaves the
+bands. Eleven of the twelve router markers and all of the short lie on this net. The likely fixes are
+a guide in the bands for nets that cross a tile, or a global route without overflow over the tiles;
+neither was run. ``doc/images/oitc_top_group2_final10.png`` draws group 2 of the final top, with
+the net's M7 steps between the bands.
+
+The clock slew was not traced to its wire. The ECO's route routes the changed cells' other nets again,
+clock nets among them, after the repair session has judged the clock pins' slew on the earlier wires.
+
+The figures were then renewed with ``signoff run signoff/oitc_top.toml --only
+size,placement,slack,power,routing,parasitics --record --out build/signoff/record_top -j 8``, which
+writes the figures of those checks to ``runs/signoff.csv``.

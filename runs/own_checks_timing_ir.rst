@@ -171,6 +171,8 @@ run                 setup at SS, func and mbist    hold at FF, every mode       
 own-flat-routed-01  -58.0 ps (TNS -9.96 ns)        -38.2 ps func, -48.3 ps shift  -23.7 / -22.1 ps
 own-flat-routed-02  -25.3 ps (TNS -1.15 ns)        -28.8 ps (TNS -3.67 ns)        -23.8 / +11.9 ps
 own-flat-routed-03  -45.3 ps (TNS -5.76 ns)        -12.2 ps (TNS -0.19 ns)        -4.7 / +11.1 ps
+own-flat-routed-04  -56.2 ps (TNS -5.13 ns)        +2.1 ps                        +2.5 / +29.6 ps
+own-flat-routed-05  -27.7 ps (TNS -3.18 ns)        +5.4 ps                        +7.2 / +28.7 ps
 =================== ============================== ============================== ======================
 
 At SS, hold is +17.3 ps in own-flat-routed-03 (-12.0 ps in own-flat-routed-02) and into the tiles
@@ -178,6 +180,28 @@ setup is -7.7 ps. Flat setup at SS is 4.1 ps worse than sign-off's at the top (-
 hold at FF equals it (-12.2 ps): after the ECO, no path into or out of a tile is worse flat than
 the top's own worst. Hold into the tiles at FF is still 4.7 ps short, a miss that sign-off at the
 top, which reads the tiles' views, does not show.
+
+own-flat-routed-04 ran on the outputs of top-signoff-04 (top-final-09, the first top on the
+signed-off tile; ``make flat-timing SIGNOFF_TOP_OUT=build/signoff/oitc_top_final09
+FLAT_OUT=build/flat/signoff09``) with those of tile-signoff-06, in 21 minutes, and failed on setup
+at SS only. Hold now passes flat in every mode at SS and FF, into the tiles too (+2.5 ps at FF): the
+top's hold repair scales the tiles' hold checks by 1.14 (top-cts-14 on). Setup at SS is -56.2 ps:
+the worst paths are ``flush_ready``'s class (-33.1 ps at sign-off, worse here by the derates), and
+into the tiles -24.5 ps on three paths from ``frag2_valid``, ``frag6_valid`` and ``frag4_valid``
+(-7.7 ps in own-flat-routed-03). The worst, into group 2's ``u_frag_in.skid_rgba[20]``, passes four
+of the top's hold buffers and its input buffer (126 ps at SS) before the tile's pin. The ECO's setup
+repair put 43 ps of setup uncertainty on the tiles' clock pins for the views' missing derates, but
+took it off before hold repair, whose setup check then had no tile margin: the hold buffers that lift
+hold into the tiles spend the margin that setup repair kept. The likely fix, not run, is to keep that
+uncertainty while hold is repaired. Item 7 is open.
+
+own-flat-routed-05 ran on the outputs of top-signoff-05 (top-final-10, after the ECO that keeps hold
+repair off ``flush_ready``'s cone; ``FLAT_OUT=build/flat/signoff10``) with those of tile-signoff-06,
+in 18 minutes, and again failed on setup at SS only. ``flush_ready``'s class now passes flat too;
+every miss left is into a tile, from the fragment valid ports: the worst -27.7 ps into group 2's
+``u_frag_in.skid_rgba[20]`` from ``frag2_valid``, then group 2's skid registers and group 6's, 10
+endpoints in the ten worst of the functional mode. Hold passes in every mode at SS and FF (+5.4 ps,
++7.2 ps into the tiles). The fix named above was not run.
 
 Why the tile's views are kinder than flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

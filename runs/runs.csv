@@ -127,3 +127,12 @@ top-eco-07,oitc_top,ECO (failed),,,,,,,,,,"flow of commit d10c923 (extraction in
 top-eco-08,oitc_top,ECO (failed),,,,,,,,,,"flow of commit fe5ddcd: the same repairs; the 1550 other nets of the changed nets' cells routed again too (2466 nets); 5618 markers after the first pass, 605 at the start of the third, then DRT-1231 a quarter through it on response_toggle's data input (its net had kept its wire); the retry re-read the design and was stopped"
 top-eco-09,oitc_top,ECO route (every net),,,,,,8,86616,,,"flow of commit 89fbce5 (ROUTE_ECO_ALL = 1) on the repair sessions' database of top-eco-06 to 08: every signal net routed again on its guide at 12 threads, 23723, 4300, 3049, 587, 356 markers in the first five passes, 8 after forty; 2 h 54 min, peak 26.7 GB; 714135 um, 545658 vias; the 8 markers are on four chain_east nets at tiles' outlines (5 shorts, 3 spacing; group 2's chain_east[209] has five of them), the class of top-route-08's 4. The session then failed after writing its database: the script had been edited while it ran and OpenROAD read on into the new text (Empty command name); the database was checked (43755 nets wired, none unwired) and kept"
 top-final-09,oitc_top,final database,SS/FF extracted (flow constraints),-60.3,-6106.1,-2.0,,8,86616,,,"final stage of the flow of commit efdf5f3 on top-eco-09's database: final report with the flow's constraints: worst -60.3 ps in the path-delay group (rst_n's max_delay bound through the resets' test bypass, which sign-off's modes do not time, top-eco-03); core_clk setup -23.6 ps at SS on flush_ready to the output FIFO's read pointer and the flush output register (u_flush.u_fifo.read_pointer[6] at -22.5 ps runs through hold10361, a 74.9 ps BUFx2 that the ECO's hold repair put after the AO32 of the read enable); hold -2.0 ps at FF; mean clock arrival 574.7 ps at SS, 387.4 ps at FF; no sign-off run"
+top-signoff-04,oitc_top,sign-off,SS/TT/FF extracted,-33.1,-607.6,2.1,,8,,,0.0,"whole run on top-final-09 with tile-signoff-06's views, -j 4, 94 min: SIGNOFF FAIL (25 passed; failed routing, lvs, clocks, record; open slack): setup -33.1 ps at SS in func and mbist on 42 endpoints, all flush_ready through hold10361; hold +2.1 ps at FF; clocks: every port register within 36.7 ps of the mean at SS, 33.0 at TT, 36.4 at FF, slew 57.5 ps at TT, failed only on its pending row (removed); 8 router markers and one LVS short on group 2's chain_east[209]; IR VDD 1.35%, VSS 1.10%; power 233.8 mW at TT; DRC passes; figures not recorded"
+own-flat-routed-04,oitc_top,flat timing,SS/FF sign-off SPEF,-56.2,-5132.6,2.1,,,,,,"make flat-timing on top-signoff-04 and tile-signoff-06, every mode, 21 min: hold passes in every mode at SS and FF (+2.5 ps into the tiles at FF); setup -56.2 ps at SS in func and mbist (flush_ready's class), -24.5 ps into the tiles from frag2_valid, frag6_valid and frag4_valid behind the top's hold buffers; record own_checks_timing_ir.rst"
+own-scan-top-09,oitc_top,scan shift,four-state simulation,,,,,,,,,"make scan-shift on top-final-09's database with the tile's final one: SCAN PASS 37 chains of oitc_top (6 min 52 s)"
+top-eco-10,oitc_top,ECO,SS/FF extracted (func; shift),9.9,0.0,6.7,,12,86615,,,"flow of commit e63355b on top-route-08: hold repair leaves flush_ready's fanout cone alone up to the nets into single registers (686 of 1040 nets dont_touch); 434 hold buffers; the session's own figures +9.9 ps setup at SS (43 ps at the tiles' clock pins) and +6.7 ps hold at FF; 911 nets changed; incremental route of 2984 nets (neighbours, 531 split-end nets, 3 marker nets of top-route-08), 40768 kept: 6415, 823, 528, 95, 75 markers in the first five passes, 12 after forty, no DRT-1231 stop, 1 h 58 min at 12 threads, peak 26.7 GB; 714272 um, 546845 vias; 11 markers on group 2's chain_east[209], 1 on group 5's chain_east[71]"
+top-final-10,oitc_top,final database,SS/FF extracted (flow constraints),-51.1,-3628.3,-10.9,,12,86615,,,"final stage of the flow of commit e63355b on top-eco-10's database: the path-delay group -51.1 ps on rst_n's max_delay bound (not timed by sign-off's modes); core_clk setup met at SS, worst +16.0 ps on flush_valid; hold -10.9 ps at FF on flush_ready to u_flush.u_fifo.count[4] with the flow's constraints; mean clock arrival 576.8 ps at SS, 389.2 ps at FF"
+own-scan-top-10,oitc_top,scan shift,four-state simulation,,,,,,,,,"make scan-shift on top-final-10's database with the tile's final one: SCAN PASS 37 chains of oitc_top (2063 cycles, 6 min 14 s)"
+route-one-probe-01,oitc_top,detailed route probe (stopped),,,,,,,,,,"probe on top-eco-10's routed database at four threads: group 2's chain_east[209] unwired and routed alone, every other net kept; its guide (unchanged by an incremental global route after its sink pin was reconnected) runs on M4 from x = 404.1 to 466.3 um at y = 39.3 to 39.9 um, straight across the tile, which the tile's abstract obstructs on M1 to M6; the router's first pass was at 20% after 13 min and was stopped"
+own-flat-routed-05,oitc_top,flat timing,SS/FF sign-off SPEF,-27.7,-3180.2,5.4,,,,,,"make flat-timing on top-signoff-05 and tile-signoff-06, every mode, 18 min: hold passes in every mode at SS and FF (+7.2 ps into the tiles at FF); setup -27.7 ps at SS in func and mbist, every miss into a tile from a fragment valid port (worst frag2_valid to group 2's u_frag_in.skid_rgba[20]); flush_ready's class passes flat; record own_checks_timing_ir.rst"
+top-signoff-05,oitc_top,sign-off,SS/TT/FF extracted,2.6,0.0,5.0,,16,,,0.0,"whole run on top-final-10 with tile-signoff-06's views, -j 8, 48 min: SIGNOFF FAIL (24 passed; failed routing, drc, lvs, clocks, record, and slack only on its pending row, now removed): setup +2.6 ps at SS (flush_ready to flush_pixel[11]), hold +5.0 ps at FF; port registers within 35.1 ps of the mean at SS, 31.5 at TT, 37.1 at FF; clock-pin slew 61.2 ps at TT on 2 pins of u_flush.count; 16 router markers, one LVS short and 2 DRC markers (M6.AUX.3) on group 2's chain_east[209]; IR VDD 1.35%, VSS 1.11%; power 233.8 mW at TT; coverage 98.9% lines, 99.0% branches; mutants 28 of 30, 20 of 20"

@@ -181,7 +181,7 @@ export ECO_TOUCHED = $(B)/reports/eco_touched.txt
 # segment that ends without extension on a global-routing cell boundary just short of the pin's access
 # point; ROUTE_ECO_SPLIT_ENDS routes such nets again too. The route of every net (ROUTE_ECO_ALL = 1,
 # top-eco-09) took 2 h 54 min and ended with 8 markers on chain bus nets at the tiles' outlines, one of
-# them a short that sign-off's LVS counts (top-signoff-09), so the ECO routes incrementally again, and
+# them a short that sign-off's LVS counts (top-signoff-04), so the ECO routes incrementally again, and
 # also routes again the nets that the route stage's own markers name (ROUTE_ECO_DRC_REPORT). These names
 # stay outside ECO_%, which the repair sessions' stamps read.
 export ROUTE_ECO_ALL = 0

@@ -9,34 +9,36 @@ hardened once and placed eight times in the top, `oitc_top`, between the
 sixteen 256x256 SRAM banks that hold the records. Eight fragments are
 accepted a cycle.
 
-![routed top level](doc/images/oitc_top_west_route06.png)
+![routed top level](doc/images/oitc_top_west_final10.png)
 
-The west end of the routed top on the signed-off tile (run top-route-06,
-before its ECO): the control region, then group 0 and part of group 1, each
-a bank (blue-grey), the tile with its own placed cells (orange) and a second
-bank, with the top's cells in green, its M6 wires in blue and its M7 wires
-in magenta. Each group's chain bus crosses its tile in the three reserved M6
-bands. The picture is drawn by `scripts/layout_image.py` from the top's
-routed database and the tile's final one; `doc/images/oitc_top_routed.png`
-is the same view of the earlier top (top-eco-04, on the 1.57:1 tile).
+The west end of the final top (top-final-10, after its ECO): the control
+region, then group 0 and group 1, each a bank (blue-grey), the tile with its
+own placed cells (orange) and a second bank, with the top's cells in green,
+its M6 wires in blue and its M7 wires in magenta. Each group's chain bus
+crosses its tile in the three reserved M6 bands. The picture is drawn by
+`scripts/layout_image.py` from the top's final database and the tile's;
+`doc/images/oitc_top_group2_final10.png` is group 2 of the same database,
+where one chain bus net (`chain_east[209]`) leaves the bands in M7 steps
+between them, and `doc/images/oitc_top_west_route06.png` the routed top
+before its ECO (top-route-06).
 
 The design is **not signed off**. The tile, reshaped to the outline that the
 specification fixes at RTL freeze (57.024 x 78.840 um, 1.38:1), with its
 clock tree balanced through its clock gates and M5 straps against the drop
 under the virus load, is signed off on the current flow: `SIGNOFF PASS
-oitc_tile` (tile-signoff-06, on the flow of commit `d4e117c`). The top has
-been routed on that tile (top-route-06, 19 router markers left on five
-chain bus nets, with the control region at 80 um and the die 1203.390 x
-96.120 um) and its ECO's repair sessions have run (top-eco-05): hold was
--70.4 ps at FF on 5,002 endpoints after routing, because the clock trunk's
-routed delay exceeds the wire estimate that the tree was tuned on, and
-2,072 hold buffers took it to +8.0 ps, leaving setup at -9.6 ps at SS on
-the route's extraction. Its ECO route, final database and sign-off have
-not completed. Its last whole sign-off is that
-of the earlier flow on the 1.57:1 tile, `SIGNOFF FAIL oitc_top`
-(top-signoff-03, flow of commit `b0cce56`), with setup -41.2 ps on
-`flush_ready` and one reset synchronizer 50.0 ps from the mean arrival, and
-its figures stay in the table below, marked with their runs. The RTL is
+oitc_tile` (tile-signoff-06, on the flow of commit `d4e117c`). The top on
+that tile (die 1203.390 x 96.120 um, control region 80 um) is routed, its
+ECO done (top-eco-10) and its final database signed off once
+(top-signoff-05, flow of commit `e63355b`): `SIGNOFF FAIL oitc_top`. Its
+timing passes in every mode at every corner (setup +2.6 ps at SS, on
+`flush_ready`, and hold +5.0 ps at FF), and so do its port registers'
+clock arrival, its IR drop, power, DRC on the windows run except one
+rule, equivalence, the gate-level bench, coverage and mutants. It fails on
+one chain bus net of group 2 (`chain_east[209]`), which the router led out
+of the reserved M6 bands and which is shorted to VDD (routing, LVS, and one
+DRC rule on M6), on two clock pins at 61.2 ps of slew at TT against 60 ps
+(clocks), and on the recorded figures (record), which the run moved. Flat
+timing across the hierarchy fails on setup at SS into the tiles. The RTL is
 frozen at commit `8d51460`.
 
 ## Targets and results
@@ -44,36 +46,38 @@ frozen at commit `8d51460`.
 Figures of the current flow come from the runs of commit `8bdcf04` and later
 named in the table (the tile's routed and signed-off figures from the flow of
 commit `d4e117c`, the top's tree on that tile in top-cts-13 from the flow
-of commit `dccdb2f`, top-grt-11 from the flow of commit `0935b6f`,
-top-route-06 and top-eco-05 from the flow of the commit that adds them
-to `runs/runs.csv`, and top-cts-19 and top-grt-13 from the flow of commit
-`6146098`); the others from the whole sign-off runs of the earlier
-flow (top-signoff-03 on commit `b0cce56`, tile-signoff-05 on commit
-`9fea67a`). Each run is a row of `runs/runs.csv`, and the recorded sign-off
-figures are in `runs/signoff.csv`.
+of commit `dccdb2f`, top-grt-11 from the flow of commit `0935b6f`, and the
+top's ECO, final database and sign-off (top-eco-10, top-final-10,
+top-signoff-05), its flat timing (own-flat-routed-05), scan shift
+(own-scan-top-10) and IR report from the flow of commit `e63355b`, on
+top-route-08 of the flow of commit `6146098`); the others from the whole
+sign-off runs of the earlier flow (top-signoff-03 on commit `b0cce56`,
+tile-signoff-05 on commit `9fea67a`). Each run is a row of
+`runs/runs.csv`, and the recorded sign-off figures are in
+`runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +4.2 ps at SS, hold +7.5 ps at FF, both modes, extracted; `SIGNOFF PASS oitc_tile` | tile-signoff-06 |
-| core clock, top | the same, and 2.5 ns on the fabric clock | setup -41.2 ps at SS (261 endpoints, worst from `flush_ready`), hold -12.2 ps at FF (1 endpoint), on the earlier tile (open) | top-signoff-03 |
+| core clock, top | the same, and 2.5 ns on the fabric clock | setup +2.6 ps at SS (worst `flush_ready` to `flush_pixel[11]`), hold +5.0 ps at FF, every mode, extracted, on the signed-off tile's views; the 20 ps asked on `flush_ready` is not reached | top-signoff-05 |
 | tile clock tree | balanced across its clock gates | branch means within 17.2 ps at SS and 9.9 ps at FF (90.0 and 48.2 ps as built); colour and depth loops launch within 8.3 ps of their capture (about 40 ps late before); 381 hold buffers, 224 behind input ports and 101 on scan paths (3,316 before) | tile-cts-05, tile-grt-09 |
 | banks ahead of the tile registers | 60 to 80 ps at FF, setup at SS with the lead as built | 62.1 to 71.5 ps at FF, 109.0 to 127.6 ps at SS, on the signed-off tile's views after the top's tree (placement parasitics, not routed) | top-cts-13 |
-| throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-03 |
+| throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-05 |
 | tile size | about 22,000 cells | 16,760 synthesized, 19,369 placed in the final layout | tile-signoff-06 |
-| top's own size | about 13,000 cells; corrected to about 29,300 (specification, Cell estimates) | 29,291 synthesized; 33,845 in the final layout on the earlier tile | top-signoff-03, top-eco-04 |
+| top's own size | about 13,000 cells; corrected to about 29,300 (specification, Cell estimates) | 29,291 synthesized; 34,844 in the final layout | top-signoff-05 |
 | SLVT cells | at most 28% per level | tile 3.1% in its final layout; top 0.0% synthesized | `scripts/slvt_share.py` on tile-eco-04; synthesis of the Cell estimates |
 | tile outline | near 1.4:1 at 58% utilization, at most 4,530 um2 | 57.024 x 78.840 um (4,495.8 um2), 1.38:1, 57.8% at the floorplan with scan flops and taps; 64.3% routed, of which 3.2 points are the clock tree, 2.0 the port buffers and 0.7 the hold buffers | tile-place-11, tile-signoff-06 |
-| top outline | a row of eight groups, channels at most 12 um, at most 116,000 um2 | 1203.390 x 96.120 um (115,671 um2), control region 80 um, channels 8.6 um | top-grt-11 |
+| top outline | a row of eight groups, channels at most 12 um, at most 116,000 um2 | 1203.390 x 96.120 um (115,670 um2), control region 80 um, channels 8.6 um | top-signoff-05 |
 | reserved M6 | a third of the tile's tracks, no tile wire on them | 438 of 1,232 tracks (35.6%) in three bands; no signal, pin or supply shape on M6 in them in the final tile | `make tile-floorplan-check`; `make check-m6-bands` on tile-signoff-06 |
-| port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; 313 of 314 port registers within 45.5 ps of the mean arrival at SS on the earlier tile, group 6's reset synchronizer at 50.0 ps (open) | top-signoff-03 |
+| port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; every port register within 45.5 ps of the mean arrival: 35.1 ps at SS, 31.5 ps at TT, 37.1 ps at FF | top-signoff-05 |
 | static IR drop, tile alone | the tile's 0.75% of 0.7 V at 1.25 times the virus power | sign-off 1.67 mV (0.24%) on the routed tile; own map 2.67 mV on VDD and 3.19 mV on VSS with the straps, 8.09 and 9.01 mV without, on the tree database at typical with placement parasitics | tile-signoff-06; tile-ir-after-02, tile-ir-before-02 (`make tile-ir-map`) |
-| static IR drop, top | 3% of 0.7 V at 1.25 times the virus power per rail and tile instance | earlier tile at its whole-run power: top 1.03% on VDD and 0.88% on VSS; every tile instance at least 11.4 mV inside 21 mV (open: the tile's window power is about twice that) | top-signoff-03, `make ir-report` |
-| power, virus workload | | tile 13.77 mW in the virus window at TT; top 180.1 mW at TT on the earlier tile | tile-signoff-06, top-signoff-03 |
-| DRC and LVS | no class of error beyond a stock block's | tile clean; top clean on the 232 of its 1,160 windows that the deck ran, LVS clean, on the earlier tile | tile-signoff-06, top-signoff-03 |
+| static IR drop, top | 3% of 0.7 V at 1.25 times the virus power per rail and tile instance | at the virus window's power: top 1.35% (9.46 mV) on VDD and 1.11% (7.74 mV) on VSS; each tile instance, the top's drop at its pins plus the tile's own, times 1.25: at most 13.55 mV (group 5, VDD), 7.45 mV inside 21 mV | top-signoff-05, `make ir-report` on it |
+| power, virus workload | | tile 13.77 mW in the virus window at TT; top 233.8 mW at TT, each tile counted at its 13.77 mW | tile-signoff-06, top-signoff-05 |
+| DRC and LVS | no class of error beyond a stock block's | tile clean; top: 16 router markers in sign-off's routing check, one LVS short and two DRC markers of one rule (M6 may not bend) on the 242 of 1,210 windows that the deck ran, all on group 2's `chain_east[209]` and one spacing marker on group 5's `chain_east[71]` (open) | tile-signoff-06, top-signoff-05 |
 | coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | sign-off's coverage check on the bench of commit `a9c8796` |
 | mutants | 85% of 30, 70% of 20 in control | top's bench: 28 of 30 and 20 of 20, 27 and 28 cannot be seen at the ports; tile: 29 of 30 and 20 of 20, 15 cannot be seen at the ports (specification, Verification) | mutants check on commit `a9c8796`'s bench; tile-mutants-01 |
-| scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on its final layout; top: all 37 chains on the earlier routed top | `make scan-shift` on tile-eco-04 and top-eco-04 |
-| flat timing | every mode at SS and FF across the hierarchy | setup -45.3 ps at SS, hold -12.2 ps at FF, -4.7 ps into the tiles, on the earlier tile (open) | own-flat-routed-03 |
+| scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on its final layout; top: all 37 chains on its final layout | `make scan-shift` on tile-eco-04 and top-final-10 (own-scan-top-10) |
+| flat timing | every mode at SS and FF across the hierarchy | hold passes in every mode (+5.4 ps at FF, +7.2 ps into the tiles); setup -27.7 ps at SS in func and mbist, every miss into a tile from a fragment valid port (open) | own-flat-routed-05 |
 
 The tile's drop maps before and after the straps are
 `doc/images/oitc_tile_ir_before_vdd.png`, `oitc_tile_ir_before_vss.png`,
@@ -94,6 +98,24 @@ Closed:
   route and ECO, and its whole sign-off (tile-signoff-06), with its scan
   shift, reserved-track check and committed pin order under sign-off's
   rebuilt check;
+- the top's timing at sign-off on the tile's views (top-signoff-05): setup
+  and hold pass in every mode at SS, TT and FF. `flush_ready`'s class, which
+  had a hold buffer of the ECO on its shared read enable (-33.1 ps in
+  top-signoff-04), passes since the ECO's hold repair leaves that port's
+  fanout cone alone except the nets into single registers (commit
+  `e63355b`), at +2.6 ps;
+- every port register within 45.5 ps of the mean clock arrival at SS, TT and
+  FF (group 6's reset synchronizer among them, top-signoff-04 and -05);
+- the incremental ECO route at the top: the changed nets, their cells' other
+  nets, the kept nets whose segment ends on a global-routing cell boundary
+  and the nets of the route's own markers are routed again, every other net
+  keeps its wires (2,984 and 40,768 nets); it ran its forty passes without
+  a stop in 1 h 58 min, against 2 h 54 min for every net (top-eco-10);
+- the top's scan shift through all 37 chains and the IR report per tile
+  instance on the final top (at least 7.45 mV inside 21 mV);
+- `make handoff` on the final databases of both levels (tile-signoff-06's
+  tile, top-final-10), run once in the working build folder, not yet from a
+  clean checkout;
 - the project's own scan shift simulation, four-state reset simulation,
   reserved-track check, floorplan and scan check (with the narrowed windows),
   flat timing script, IR report and the tile's own drop map, each seen to
@@ -102,79 +124,29 @@ Closed:
   their runs.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
-- the top on the signed-off tile: routed once (top-route-06: 22,071 markers
-  in the first pass, 19 after forty, 2 h 33 min at 12 threads). Its ECO
-  (top-eco-05) found hold at -70.4 ps on 5,002 endpoints, nearly all in the
-  output FIFO, because the four repeaters of the clock tap to the control
-  region, routed on M4 and M6 beside signal wires, are 52 ps slower at FF
-  than the M5 estimate that the tree was tuned on (runs/oitc_top_routing.rst);
-  it added 2,072 hold buffers (+8.0 ps) and left setup at -9.6 ps at SS on
-  the flush output register and group 7's `frag_valid`. The first fix, the
-  trunk at twice the width and spacing, could not be routed: every routing
-  layer of the kit holds rectangles only, and the wide wires kept about 160
-  Rect Only markers at the default vias (top-route-07, stopped after
-  thirteen passes). The trunk is now spaced at twice the default and keeps
-  the default width (commit `6146098`); its tree and global route
-  (top-cts-19, top-grt-13: overflow 525; on placement parasitics setup
-  -5.2 ps at SS on `flush_valid` and hold -2.3 ps at FF, as in top-grt-11,
-  whose tree it repeats) were run, and its detailed route
-  (top-route-08) had no Rect Only marker and ended with 4 markers after
-  forty passes (2 h 47 min), on chain bus nets at the tiles' edges. The
-  ECO's repair sessions on it (top-eco-06 to top-eco-08, the same figures
-  each time) found setup at -0.0 ps at SS and hold at -25.0 ps at FF on
-  its extraction, and left +9.9 ps and +8.1 ps after 437 hold buffers
-  (2,072 in top-eco-05), with the tiles' clock pins at 43 ps of setup
-  uncertainty while setup was repaired; these are the sessions' own
-  figures, before the ECO's route. The ECO's route of every net
-  (top-eco-09) ended with 8 markers after forty passes (2 h 54 min), on
-  four chain bus nets at the tiles' outlines, the class that top-route-08
-  ended with; not fixed. The final stage's report on it (top-final-09,
-  flow constraints) has setup at -23.6 ps at SS on `core_clk`, all of it
-  `flush_ready` to the FIFO's read pointer and the flush output register,
-  one path behind a 74.9 ps hold buffer that the ECO put on the read
-  enable, and hold at -2.0 ps at FF. No sign-off of a top on the
-  signed-off tile exists yet. Tuning the tree on routed-like parasitics is not in the
-  flow;
-- the shift sessions of the tree and of the ECO: OpenSTA passed no clock
-  through the kit's clock gates while `test_mode` held them open, so both
-  sessions left the 26 gated branches (the FIFO slots among them) untimed
-  and out of the port budgets' mean arrival, which sign-off counts. That is
-  the likely cause of the twenty flush-register inputs at -1.7 to -5.9 ps in
-  shift mode after top-eco-05. Both sessions now read Liberty copies without
-  the gates' falling-arc condition (commits `b434bae`, `6146098`). The
-  shift mode then clocks 7,755 core registers against 1,099 and has the
-  functional mode's mean arrival (top-grt-13), and, run in a scratch folder
-  on top-route-06's database (eco-shift-probe-01), no flop data input is
-  among its worst hold endpoints; the ECO's shift session now
-  repairs the scan inputs too (a BIST register's scan input was at -1.4 ps
-  in shift mode after the functional repair; why it differs from the
-  functional mode was not traced), at the functional margin of
-  8 ps (6 buffers there);
-- the top's timing and clocks as last signed off (top-signoff-03), the banks'
-  lead, which must also stay under 136 ps at every corner for the tile's
-  read data, and flat timing: the tile's views carry its nominal
-  constraints, about 11 ps kinder in hold at FF and 16 ps in setup at SS than
-  flat timing; the top's hold repair now keeps that margin (+12.2 ps at the
-  tiles' inputs on the views, top-grt-07), its setup repair does not yet;
-- the incremental ECO route: routing only the changed nets, with every
-  other net's wires and guide kept, routed a 61-cell tile edit clean in six
-  passes at 44% of a full route's CPU time (tile-ecoroute-probe-04). At the
-  top it failed twice. First the repair session extracted the routed
-  database and then wrote it, and the extractor re-encodes each wire
-  without the router's patches, so every kept net had changed shapes
-  (1.6 million markers in top-eco-06's first pass); the extraction is now a
-  session that writes only the SPEF (commit `d10c923`). Then the route
-  stopped in its third pass with DRT-1231, a kept net's pin without an
-  access point inside the router's worker (top-eco-07 on 916 changed nets,
-  top-eco-08 with the 1,550 other nets of their cells routed again too).
-  Both stopped nets keep a segment that ends, without extension, on a
-  global-routing cell boundary a few nm short of the pin's access point,
-  the likely cause; such nets (532 of 41,289) are now routed again too
-  (commit `e194ebe`), not yet tried in a route. Meanwhile the top's ECO
-  routes every net again (`ROUTE_ECO_ALL = 1`, commit `89fbce5`), at about
-  a full route's cost;
-- `make handoff`, written and run on scratch databases but not yet on final
-  ones of both levels;
+- group 2's chain bus net `chain_east[209]`: its global-route guide runs on
+  M4 straight across the tile, which the tile's abstract obstructs (the
+  top's global route accepts overflow, 525 at top-grt-13), and the detailed
+  router took it out of the reserved M6 bands in M7 steps, where it is
+  shorted to VDD and to the tile's outline. Sign-off's routing, LVS and one
+  DRC rule (M6 may not bend) fail on it; every route of this floorplan has
+  ended with markers on chain bus nets at the tiles' outlines. A probe that
+  routed the net alone on its old guide reached 20% of the router's first
+  pass in 13 minutes at four threads and was stopped (route-one-probe-01).
+  Not fixed;
+- two clock pins of the output FIFO's counter (`u_flush.count`) at 61.2 ps
+  of slew at TT against 60 ps after the ECO's route, which routes the
+  changed cells' clock nets again after the repair session has judged their
+  slew (57.5 ps on top-final-09). Not fixed;
+- `flush_ready`'s margin: +2.6 ps at SS at sign-off against the 20 ps that
+  the review asks;
+- flat timing (own-flat-routed-05): setup at SS into the tiles (-27.7 ps),
+  from the fragment valid ports, whose hold buffers at the top take the setup margin
+  that the ECO's setup repair keeps at the tiles' clock pins; its hold
+  repair does not keep it. Hold passes flat in every mode at SS and FF;
+- the banks' lead after routing (62.1 to 71.5 ps at FF after the tree, not
+  measured on the routed top);
+- the recorded figures, moved by this top (record, see the next section);
 - release 1.0.
 
 ## Use
@@ -189,7 +161,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 |---|---|
 | `make ci` | the test command: lock, model tests, the bench with coverage and mutants, the four-state reset simulation, the tile's flow through the scan stitch with its checks and scan shift, the top's synthesis and the early sign-off of both levels |
 | `make tile-views` | the tile's flow to its routed views, one target a stage (`tile-synth`, `tile-floorplan`, ... `tile-cts`, `tile-straps`, ... `tile-eco`, `tile-final`, `tile-gds`) |
-| `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-eco-func`, `top-eco-shift`, `top-eco`, `top-final`); the top's ECO repairs in sign-off's functional and shift modes and then routes again only the nets that the repair changed, keeping every other net's wires and guide (`ECO_ROUTE_ALL = 1` routes every signal net again; the incremental route is proven on the tile only) |
+| `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-eco-func`, `top-eco-shift`, `top-eco`, `top-final`); the top's ECO repairs in sign-off's functional and shift modes and then routes again only the nets that the repair changed and their neighbours, keeping every other net's wires and guide (`ROUTE_ECO_ALL = 1` routes every signal net again) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC a mode, tile pin order) |
 | `make tile-ir-map` | the tile's own drop maps at the virus power (`TILE_IR_DB`, `TILE_IR_NAME`) |
 | `make bench`, `make function` | the testbench on the RTL, and with coverage and mutants, through sign-off |
