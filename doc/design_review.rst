@@ -338,8 +338,10 @@ cases. The T rows give the state at the runs that they name.
        guide runs on M4 straight across the tile, which its abstract
        obstructs, so the detailed router is led off the reserved M6 bands.
        The global route accepts overflow (``-allow_congestion``, 525 at
-       top-grt-13). Not fixed: the likely fix is a guide in the bands for
-       such nets, or a global route without overflow over the tiles.
+       top-grt-13); eleven nets have such guides (guides-probe-01), and the
+       router failed on one. Not fixed: the likely fix is a guide in the
+       bands for such nets, or a global route without overflow over the
+       tiles.
      - open: top-signoff-04, top-signoff-05; runs/oitc_top_routing.rst
    * - T15
      - After the incremental ECO route two clock pins of the output FIFO's

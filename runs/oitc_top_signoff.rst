@@ -255,7 +255,10 @@ bands. The global route accepts overflow (``-allow_congestion``; 525 at top-grt-
 given a guide through the tile, and the detailed router, which keeps near its guide, then leaves the
 bands. Eleven of the twelve router markers and all of the short lie on this net. The likely fixes are
 a guide in the bands for nets that cross a tile, or a global route without overflow over the tiles;
-neither was run. ``doc/images/oitc_top_group2_final10.png`` draws group 2 of the final top, with
+neither was run. A second probe on the same database (guides-probe-01) found 11 signal nets whose
+guides pass more than 1 um inside a tile's outline on M2 to M5 or on M6 outside the bands, in groups
+1, 2, 3, 4 and 6, all but one of them chain bus bits 193 to 212; the detailed router kept ten of them
+in the bands and failed on one. ``doc/images/oitc_top_group2_final10.png`` draws group 2 of the final top, with
 the net's M7 steps between the bands.
 
 The clock slew was not traced to its wire. The ECO's route routes the changed cells' other nets again,

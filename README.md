@@ -37,7 +37,8 @@ rule, equivalence, the gate-level bench, coverage and mutants. It fails on
 one chain bus net of group 2 (`chain_east[209]`), which the router led out
 of the reserved M6 bands and which is shorted to VDD (routing, LVS, and one
 DRC rule on M6), on two clock pins at 61.2 ps of slew at TT against 60 ps
-(clocks), and on the recorded figures (record), which the run moved. Flat
+(clocks), and on the recorded figures (record), which this top moved and
+which are now recorded from it in `runs/signoff.csv`. Flat
 timing across the hierarchy fails on setup at SS into the tiles. The RTL is
 frozen at commit `8d51460`.
 
@@ -146,7 +147,6 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   repair does not keep it. Hold passes flat in every mode at SS and FF;
 - the banks' lead after routing (62.1 to 71.5 ps at FF after the tree, not
   measured on the routed top);
-- the recorded figures, moved by this top (record, see the next section);
 - release 1.0.
 
 ## Use
