@@ -258,7 +258,10 @@ a guide in the bands for nets that cross a tile, or a global route without overf
 neither was run. A second probe on the same database (guides-probe-01) found 11 signal nets whose
 guides pass more than 1 um inside a tile's outline on M2 to M5 or on M6 outside the bands, in groups
 1, 2, 3, 4 and 6, all but one of them chain bus bits 193 to 212; the detailed router kept ten of them
-in the bands and failed on one. ``doc/images/oitc_top_group2_final10.png`` draws group 2 of the final top, with
+in the bands and failed on one. A third probe (guide-fix-probe-01) gave the net a hand-laid guide in
+the lowest band and routed it alone at eight threads: the router's first pass took 43 minutes over the
+whole die and ended with 150 markers, and the probe was stopped half-way through the second pass, so
+whether the net routes clean in the band is not known. ``doc/images/oitc_top_group2_final10.png`` draws group 2 of the final top, with
 the net's M7 steps between the bands.
 
 The clock slew was not traced to its wire. The ECO's route routes the changed cells' other nets again,

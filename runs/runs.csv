@@ -137,3 +137,4 @@ route-one-probe-01,oitc_top,detailed route probe (stopped),,,,,,,,,,"probe on to
 own-flat-routed-05,oitc_top,flat timing,SS/FF sign-off SPEF,-27.7,-3180.2,5.4,,,,,,"make flat-timing on top-signoff-05 and tile-signoff-06, every mode, 18 min: hold passes in every mode at SS and FF (+7.2 ps into the tiles at FF); setup -27.7 ps at SS in func and mbist, every miss into a tile from a fragment valid port (worst frag2_valid to group 2's u_frag_in.skid_rgba[20]); flush_ready's class passes flat; record own_checks_timing_ir.rst"
 top-signoff-05,oitc_top,sign-off,SS/TT/FF extracted,2.6,0.0,5.0,,16,,,0.0,"whole run on top-final-10 with tile-signoff-06's views, -j 8, 48 min: SIGNOFF FAIL (24 passed; failed routing, drc, lvs, clocks, record, and slack only on its pending row, now removed): setup +2.6 ps at SS (flush_ready to flush_pixel[11]), hold +5.0 ps at FF; port registers within 35.1 ps of the mean at SS, 31.5 at TT, 37.1 at FF; clock-pin slew 61.2 ps at TT on 2 pins of u_flush.count; 16 router markers, one LVS short and 2 DRC markers (M6.AUX.3) on group 2's chain_east[209]; IR VDD 1.35%, VSS 1.11%; power 233.8 mW at TT; coverage 98.9% lines, 99.0% branches; mutants 28 of 30, 20 of 20"
 guides-probe-01,oitc_top,global-route guide probe,,,,,,,,,,"probe on top-eco-10's routed database: the guides of 11 signal nets pass through a tile's obstruction, more than 1 um inside its outline (M2 to M5, or M6 outside the reserved bands): chain_east bits 193 to 212 of groups 1, 2, 3, 4 and 6 and one other net; only group 2's chain_east[209] was left off the bands by the detailed router"
+guide-fix-probe-01,oitc_top,detailed route probe (stopped),,,,,,,,,,"probe on top-eco-10's routed database at eight threads: group 2's chain_east[209] unwired and given a hand-laid guide (M3 and the via stack in the channels, M6 in the lowest reserved band from x = 404.1 to 466.3 um at y = 30.2 to 31.4 um), every other net kept: 150 markers over the whole die after the router's first pass (43 min), 139 at half of the second after 21 min; stopped before the end, so whether the net routes clean in the band is not known"
