@@ -152,6 +152,222 @@ if {!$::env(ROUTE_ECO_ALL) && [info exists ::env(ROUTE_ECO_DRC_REPORT)] && $::en
   puts "eco_route: the routed database's $markers markers name [dict size $named] signal nets, $added more are routed again"
 }
 
+# The top's global route accepts overflow, and its guides may then run across a tile on a layer
+# that the tile's abstract obstructs: on top-route-08, group 2's chain_east[209] had its guide on M4
+# straight across the tile, and both the route stage and the ECO's route left it shorted to the
+# tile's supply, since the detailed router keeps to a net's guide (top-signoff-05; guides-probe-01
+# found eleven such nets, all of the chain buses that cross a tile from its west channel to its east
+# one). Over a tile the top may use M6 only, in the reserved bands (ROUTE_ECO_BANDS, in the tile's
+# coordinates). Every signal net with a guide on M1 to M5 more than a micron inside a tile, or on M6
+# there outside the bands, gets a new guide and is routed again: at each pin a column of M1 to M5 from
+# the pin's routing cell to the rows of the band nearest the pins, and M6 along that band's rows from
+# the westmost pin's column to the eastmost one. So does a net routed again here whose guide enters a
+# tile's outline at all, since group 5's chain_east[71], which runs under its tile, kept a spacing
+# marker to the tile's outline where its guide cut the tile's corner (top-eco-10). Only a net whose
+# pins all lie in the channels beside the tiles, with a whole tile between them, is rewritten.
+proc tile_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TILE_CELL)} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
+  }
+  if {![llength $boxes]} {
+    error "eco_route: no instance of $::env(TILE_CELL) found"
+  }
+  return $boxes
+}
+# the reserved bands of a tile, in the die's coordinates
+proc tile_bands {tile dbu} {
+  lassign $tile name x0 y0 x1 y1 orient
+  set bands {}
+  foreach {low high} $::env(ROUTE_ECO_BANDS) {
+    if {$orient in {R0 MY}} {
+      lappend bands [list [expr {$y0 + round($low * $dbu)}] [expr {$y0 + round($high * $dbu)}]]
+    } elseif {$orient in {MX R180}} {
+      lappend bands [list [expr {$y1 - round($high * $dbu)}] [expr {$y1 - round($low * $dbu)}]]
+    } else {
+      error "eco_route: tile $name has orientation $orient, whose bands are not horizontal"
+    }
+  }
+  return $bands
+}
+# the nets with a guide inside a tile, at least margin from its outline, on an obstructed layer
+proc tile_crossing_nets {nets tiles dbu margin} {
+  set found {}
+  foreach net $nets {
+    if {[$net isSpecial]} continue
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {$layer ni {M1 M2 M3 M4 M5 M6}} continue
+      set box [$guide getBox]
+      foreach tile $tiles {
+        lassign $tile name x0 y0 x1 y1
+        if {[$box xMax] <= $x0 + $margin || [$box xMin] >= $x1 - $margin
+            || [$box yMax] <= $y0 + $margin || [$box yMin] >= $y1 - $margin} continue
+        if {$layer eq "M6"} {
+          set inside 0
+          foreach band [tile_bands $tile $dbu] {
+            lassign $band low high
+            if {[$box yMin] >= $low && [$box yMax] <= $high} { set inside 1 }
+          }
+          if {$inside} continue
+        }
+        dict set found [$net getName] [list $name $layer]
+      }
+    }
+  }
+  return $found
+}
+# the index of the routing cell that holds coordinate v, from the grid's starts
+proc cell_index {starts v} {
+  set index 0
+  for {set i 0} {$i < [llength $starts]} {incr i} {
+    if {[lindex $starts $i] <= $v} { set index $i } else { break }
+  }
+  return $index
+}
+proc band_guides {block net tiles dbu} {
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  # each pin's centre
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach pin $pins {
+    lassign $pin cx cy
+    foreach tile $tiles {
+      lassign $tile name x0 y0 x1 y1
+      if {$cx > $x0 && $cx < $x1} {
+        return "a pin inside $name or above or below it"
+      }
+    }
+  }
+  # the band nearest the pins' mean height, of the tiles that the pins span
+  set mean_y 0
+  set west [lindex $pins 0 0]
+  set east $west
+  foreach pin $pins {
+    set mean_y [expr {$mean_y + [lindex $pin 1] / double([llength $pins])}]
+    set west [expr {min($west, [lindex $pin 0])}]
+    set east [expr {max($east, [lindex $pin 0])}]
+  }
+  set best {}
+  foreach tile $tiles {
+    lassign $tile name x0 y0 x1 y1
+    if {$x0 < $west || $x1 > $east} continue
+    foreach band [tile_bands $tile $dbu] {
+      lassign $band low high
+      set distance [expr {abs(($low + $high) / 2.0 - $mean_y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $low $high] }
+    }
+  }
+  if {![llength $best]} {
+    return "no tile wholly between its pins"
+  }
+  lassign $best -> low high
+  # the band's rows: the routing cells wholly inside it
+  set first -1
+  set last -1
+  for {set i 0} {$i < [llength $ys] - 1} {incr i} {
+    if {[lindex $ys $i] >= $low && [lindex $ys [expr {$i + 1}]] <= $high} {
+      if {$first < 0} { set first $i }
+      set last $i
+    }
+  }
+  if {$first < 0} {
+    return "no routing cell row inside its band"
+  }
+  set band_low [lindex $ys $first]
+  set band_high [lindex $ys [expr {$last + 1}]]
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set layers {}
+  foreach name {M1 M2 M3 M4 M5 M6} { lappend layers [$tech findLayer $name] }
+  set west_column {}
+  set east_column {}
+  foreach pin $pins {
+    lassign $pin cx cy
+    set column [cell_index $xs $cx]
+    set row [cell_index $ys $cy]
+    set px0 [lindex $xs $column]
+    set px1 [lindex $xs [expr {$column + 1}]]
+    set py0 [lindex $ys $row]
+    set py1 [lindex $ys [expr {$row + 1}]]
+    set gy0 [expr {min($py0, $band_low)}]
+    set gy1 [expr {max($py1, $band_high)}]
+    # a pin's column that cuts into a tile moves one cell away from it for the run to the band
+    foreach tile $tiles {
+      lassign $tile name x0 y0 x1 y1
+      if {$px1 <= $x0 || $px0 >= $x1 || $gy1 <= $y0 || $gy0 >= $y1} continue
+      set column [expr {$cx < ($x0 + $x1) / 2 ? $column - 1 : $column + 1}]
+    }
+    set gx0 [lindex $xs $column]
+    set gx1 [lindex $xs [expr {$column + 1}]]
+    for {set l 0} {$l < 5} {incr l} {
+      set layer [lindex $layers $l]
+      set above [lindex $layers [expr {$l + 1}]]
+      odb::dbGuide_create $net $layer $above [odb::Rect x $gx0 $gy0 $gx1 $gy1] 0
+      if {$gx0 != $px0} {
+        odb::dbGuide_create $net $layer $above [odb::Rect x [expr {min($gx0, $px0)}] $py0 [expr {max($gx1, $px1)}] $py1] 0
+      }
+    }
+    if {![llength $west_column] || $gx0 < [lindex $west_column 0]} { set west_column [list $gx0 $gx1] }
+    if {![llength $east_column] || $gx1 > [lindex $east_column 1]} { set east_column [list $gx0 $gx1] }
+  }
+  set m6 [lindex $layers 5]
+  odb::dbGuide_create $net $m6 $m6 [odb::Rect x [lindex $west_column 0] $band_low [lindex $east_column 1] $band_high] 0
+  return [format "M6 band %.3f to %.3f um, %.3f to %.3f um" [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}] \
+    [expr {[lindex $west_column 0] / double($dbu)}] [expr {[lindex $east_column 1] / double($dbu)}]]
+}
+if {[info exists ::env(ROUTE_ECO_BANDS)] && [llength $::env(ROUTE_ECO_BANDS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tiles [tile_boxes $block]
+  set crossing [tile_crossing_nets [$block getNets] $tiles $dbu $dbu]
+  set routed_again {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { lappend routed_again $net }
+  }
+  set entering [tile_crossing_nets $routed_again $tiles $dbu 0]
+  set rewritten 0
+  set kept_guides 0
+  set left_as_is {}
+  foreach {name where} [dict merge $entering $crossing] {
+    set net [$block findNet $name]
+    set result [band_guides $block $net $tiles $dbu]
+    if {[string match "M6 band*" $result]} {
+      incr rewritten
+      dict set touched $name 1
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "eco_route: $name had a guide on [lindex $where 1] inside [lindex $where 0]; new guide on $result"
+    } elseif {[dict exists $crossing $name]} {
+      dict set left_as_is $name 1
+      puts "eco_route: $name has a guide on [lindex $where 1] inside [lindex $where 0], left as it is: $result"
+    } else {
+      incr kept_guides
+    }
+  }
+  puts "eco_route: [dict size $crossing] nets with a guide across a tile's obstruction, [dict size $entering] routed again with a\
+    guide into a tile's outline; $rewritten given a guide in a reserved band and routed again, $kept_guides of the latter keep\
+    their guides (a pin in a tile's columns, or no whole tile between their pins)"
+  foreach name [dict keys [tile_crossing_nets [$block getNets] $tiles $dbu $dbu]] {
+    if {![dict exists $left_as_is $name]} {
+      error "eco_route: $name still crosses a tile's obstruction after the rewrite"
+    }
+  }
+}
+
 set changed 0
 set kept 0
 set unguided {}

@@ -189,14 +189,22 @@ export ROUTE_ECO_NEIGHBOURS = 1
 export ROUTE_ECO_SPLIT_ENDS = 1
 export ROUTE_ECO_RETRIES = 2
 export ROUTE_ECO_DRC_REPORT = $(B)/reports/route_drc.rpt
+# The reserved M6 bands in the tile's coordinates: a net whose guide crosses a tile's obstruction gets
+# a guide in the nearest band and is routed again (flow/oitc_top/eco_route.tcl).
+export ROUTE_ECO_BANDS = $(GRID_RESERVED_M6)
 # the routed database's extraction, which both repair sessions read (flow/oitc_top/eco_extract.tcl)
 export ECO_EXTRACTED = $(B)/eco_extracted.spef
 export ECO_FUNC_SDC = sdc/oitc_top_func.sdc
 export ECO_SHIFT_SDC = sdc/oitc_top_shift.sdc
 # Sign-off's clock-pin slew limit is 60 ps at TT. The slowest clock pin read 77.7 ps at SS on the
-# extraction of top-route-04 and 67.1 ps at TT in sign-off, so SS reads about 1.16 times TT: 58 ps at
-# SS leaves about 10 ps at TT.
-export ECO_CLOCK_SLEW_PS = 58
+# extraction of top-route-04 and 67.1 ps at TT in sign-off, so SS reads about 1.16 times TT there. On a
+# long leaf, where the wire sets the slew, SS reads only 1.04 times TT (u_flush.count[2]: 63.8 ps at SS,
+# 61.2 ps at TT in top-signoff-05). The repair judges a changed clock net on its old wire: top-eco-10
+# left u_flush.count[2] at 53.1 ps at SS on the routed database's extraction, and the ECO's route gave
+# the net a new wire on which it read 63.8 ps (the same extractor on top-final-10). So the limit at SS
+# is 60 ps less those 11 ps of the new route, rounded down: on top-route-08 it splits that one leaf in
+# three and touches no other clock net (clock-slew-probe-01).
+export ECO_CLOCK_SLEW_PS = 50
 export ECO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 # Sinks that stay over once their driver is the largest buffer get a buffer beside them, one for at
 # most eight sinks.
