@@ -241,8 +241,12 @@ cases. The T rows give the state at the runs that they name.
        (R8a). The tile's read data now also needs a lead under 136 ps at every
        corner, so the lead is tuned to 67 ps at FF within 5 ps, with each
        tuning round measured after legalization: 62.1 to 71.5 ps at FF and
-       109.0 to 127.6 ps at SS after the tree, not yet after routing.
-     - top-cts-13
+       109.0 to 127.6 ps at SS after the tree. On the routed top the lead
+       is 46.5 to 64.3 ps at FF and 97.3 to 117.2 ps at SS, below 60 ps at
+       FF in six groups; hold at the bank inputs still passes at sign-off.
+       The tree was tuned on placement parasitics, and the routed bank
+       feeds come later. Not fixed.
+     - open: top-cts-13, lead-probe-01
    * - T7
      - Flat timing into the tiles was worse than the top's sign-off on the
        tile's views (hold -4.7 ps, setup -7.7 ps).
@@ -254,8 +258,18 @@ cases. The T rows give the state at the runs that they name.
        flat hold now passes in every mode (+2.5 ps into the tiles at FF,
        own-flat-routed-04). The ECO's setup repair keeps 43 ps at the tiles'
        clock pins, but its hold repair does not, and the hold buffers on the
-       fragment valid ports leave setup into the tiles at -24.5 ps flat.
-     - open; top-grt-07, own-flat-routed-04, runs/own_checks_timing_ir.rst
+       fragment valid ports leave setup into the tiles at -27.7 ps flat
+       (own-flat-routed-05). A probe found why no repair can close it: the
+       tiles' registers are clocked about 34 ps after the ports' reference
+       register, on branches that share only the root buffer, so with the
+       derates the hold window at FF needs buffers that cost 2.2 times as
+       much at SS. The flat check also counts the budgets from a later
+       reference register (every register's mean, 19.8 ps later at SS).
+       The fix lies in the tree (the tiles' registers at the reference's
+       arrival) or in the tile (hold on its fragment inputs' short
+       branches); neither was run.
+     - open; top-grt-07, own-flat-routed-05, fragwin-probe-01,
+       runs/own_checks_timing_ir.rst
    * - T8
      - Each top ECO round routed every net again, 2.5 h.
      - medium
@@ -280,8 +294,12 @@ cases. The T rows give the state at the runs that they name.
        point, the likely cause; those nets are now routed again too. With
        them, and with the nets that the route stage's own markers name, the
        incremental route of 2,984 nets ran its forty passes without a stop
-       in 1 h 58 min, against 2 h 54 min for every net (top-eco-10).
-     - tile-ecoroute-probe-04, top-eco-10; runs/oitc_top_routing.rst
+       in 1 h 58 min, against 2 h 54 min for every net (top-eco-10), and
+       with the tile crossings in the bands it ended clean after nine passes
+       in 1 h 06 min (top-eco-11). Repairs still time the changed nets
+       without wires (T15).
+     - tile-ecoroute-probe-04, top-eco-10, top-eco-11;
+       runs/oitc_top_routing.rst
    * - T9
      - The top's cell count was not reconciled with synthesis.
      - low
@@ -330,24 +348,30 @@ cases. The T rows give the state at the runs that they name.
        runs/oitc_top_routing.rst
    * - T14
      - Every route of the top on this floorplan ended with markers on chain
-       bus nets at the tiles' outlines; on the final top, group 2's
-       ``chain_east[209]`` is shorted to VDD, to a bank's read data net and
-       into the tile, which fails sign-off's routing and LVS checks.
+       bus nets at the tiles' outlines; on top-final-10, group 2's
+       ``chain_east[209]`` was shorted to VDD, to a bank's read data net and
+       into the tile, which failed sign-off's routing and LVS checks.
      - high
-     - Cause found (probe on top-eco-10's database): the net's global-route
-       guide runs on M4 straight across the tile, which its abstract
-       obstructs, so the detailed router is led off the reserved M6 bands.
-       The global route accepts overflow (``-allow_congestion``, 525 at
-       top-grt-13); eleven nets have such guides (guides-probe-01), and the
-       router failed on one. Not fixed: the likely fix is a guide in the
-       bands for such nets, or a global route without overflow over the
-       tiles.
-     - open: top-signoff-04, top-signoff-05; runs/oitc_top_routing.rst
+     - The net's global-route guide ran on M4 straight across the tile,
+       which its abstract obstructs, so the detailed router was led off the
+       reserved M6 bands. The global route accepts overflow
+       (``-allow_congestion``, 525 at top-grt-13); eleven nets had such
+       guides (guides-probe-01). The ECO's route now gives each net whose
+       guide crosses a tile's obstruction, and each net that it routes again
+       whose guide enters a tile's outline with a whole tile between its
+       channel pins, a column at each pin and M6 in the nearest band: 13
+       nets. The route ended with no marker after nine passes, and sign-off
+       finds no short and no marker.
+     - top-eco-11, top-signoff-06; runs/oitc_top_routing.rst
    * - T15
      - After the incremental ECO route two clock pins of the output FIFO's
-       counter stand at 61.2 ps of slew at TT, against 60 ps.
+       counter stood at 61.2 ps of slew at TT, against 60 ps.
      - medium
-     - Not traced to the wire yet. The route of the changed cells'
-       neighbours reroutes their clock nets too, after the repair session
-       judged the clock slew on the earlier wires. Not fixed.
-     - open: top-signoff-05
+     - The ECO judged the changed leaf on its old wire (53.1 ps at SS), and
+       its route gave the net a new wire (63.8 ps). The slew on such a long
+       leaf is set by the wire, so SS reads only 1.04 times TT. The limit at
+       SS is now 50 ps, which splits that leaf once more; the worst clock
+       pin reads 42.9 ps at sign-off. The repair still times changed nets
+       without wires (EST-0027); estimating them from the global route
+       stopped the repair with EST-0104 (eco-parasitics-probe-01).
+     - top-eco-11, top-signoff-06, clock-slew-probe-01

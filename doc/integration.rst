@@ -137,9 +137,9 @@ mean clock.
      - FF
    * - ``core_clk``, mean arrival at the top's registers (sign-off's clocks
        check)
-     - 576.8 ps (top-signoff-05)
-     - 457.7 ps (top-signoff-05)
-     - 389.2 ps (top-signoff-05)
+     - 576.8 ps (top-signoff-07)
+     - 457.7 ps (top-signoff-07)
+     - 389.2 ps (top-signoff-07)
    * - ``core_clk``, tile registers behind the tile's clock pin (tile's
        routed views)
      - 218.0 ps, 195.4 to 240.6 ps (top-cts-04)
@@ -151,16 +151,19 @@ mean clock.
      - 205.2 ps (tile-signoff-06)
      - 159.3 ps (tile-signoff-06)
    * - ``fabric_clk``, mean arrival at the top's port registers
-     - 60.6 ps (top-signoff-05)
-     - 43.8 ps (top-signoff-05)
-     - 34.3 ps (top-signoff-05)
+     - 60.6 ps (top-signoff-07)
+     - 43.8 ps (top-signoff-07)
+     - 34.3 ps (top-signoff-07)
    * - banks ahead of their tile's registers
-     - 109.0 to 127.6 ps (top-cts-13)
+     - 97.3 to 117.3 ps (lead-probe-02)
      - not recorded
-     - 62.1 to 71.5 ps (top-cts-13)
+     - 46.5 to 64.4 ps (lead-probe-02)
 
-The bank lead was measured after the clock tree, on placement parasitics,
-and not yet after routing.
+The bank lead was tuned after the clock tree on placement parasitics, to 62.1
+to 71.5 ps at FF and 109.0 to 127.6 ps at SS (top-cts-13). On the routed top,
+with sign-off's parasitics (lead-probe-02 on top-final-11), six of the eight
+groups lead by less than the 60 ps that the range asks at FF. Every lead is
+under 136 ps, and hold at the bank inputs passes at sign-off.
 
 Resets
 ======
@@ -241,8 +244,8 @@ drivers and loads must be no weaker and no larger.
 In function the setup paths to ``scan_out`` are false, because a chain carries
 data only while it shifts. Sign-off also holds every register on a port path
 to within 5% of the period (45.5 ps at SS) of the mean arrival. In the
-*latest recorded* run every port register stood within 35.1 ps of it at SS,
-31.5 ps at TT and 37.1 ps at FF (top-signoff-05).
+*latest recorded* run every port register stood within 35.2 ps of it at SS,
+31.6 ps at TT and 37.1 ps at FF (top-signoff-07).
 
 The tile's own budgets, which the top meets at each tile instance, are derived
 in the specification (section Tile port budgets).
@@ -333,7 +336,7 @@ power:
    * - top, power of the virus workload at TT
      - 233.8 mW in all, each tile at 13.77 mW
      -
-     - top-signoff-05
+     - top-signoff-07
    * - tile alone, power of the virus workload at TT
      - 13.77 mW in the virus window
      -
@@ -341,7 +344,7 @@ power:
    * - top, worst drop
      - 9.46 mV (1.35%)
      - 7.74 mV (1.11%)
-     - top-signoff-05
+     - top-signoff-07
    * - tile alone, worst drop
      - 1.38 mV (0.20%)
      - 1.67 mV (0.24%)
@@ -383,7 +386,8 @@ power:
      - 11.71
      - 9.70
 
-All eight from top-signoff-05 with tile-signoff-06 (``make ir-report``); the
+All eight from top-signoff-06 with tile-signoff-06 (``make ir-report``; top-signoff-07 gives the
+same drop); the
 smallest margin to 21 mV is 7.45 mV.
 
 Tile pin order
@@ -524,12 +528,11 @@ are estimates:
 Not checked
 ===========
 
-- The top is not signed off. Its latest whole run (top-signoff-05) meets
-  setup and hold in every mode at every corner, but fails on one chain bus
-  net of group 2 (``chain_east[209]``), shorted to VDD outside the reserved
-  M6 bands (routing, LVS, one DRC rule), and on two clock pins at 61.2 ps of
-  slew at TT against 60 ps. Flat timing (own-flat-routed-05) misses setup at
-  SS by 27.7 ps on paths from the fragment valid ports into the tiles.
+- The top is signed off (top-signoff-07), but flat timing
+  (own-flat-routed-06) misses setup at SS by 27.7 ps on paths from the
+  fragment valid ports into the tiles, and the banks' lead at FF lies under
+  60 ps in six groups. The release's single ``make signoff`` from a clean
+  checkout has not been run.
 - The views that ``make handoff`` adds for the top (its Liberty at three
   corners and its abstract) and the mode constraints have not been read back
   by a timer, a router or a chip-level check. The top's Liberty was not
@@ -542,4 +545,4 @@ Not checked
 - The kit has no electromigration or antenna rules, and the grid is signed off
   on static IR drop alone. Dynamic drop was not analysed.
 - The tile registers' latency behind the tile's clock pin at TT, and the
-  bank lead at TT and after routing, were not recorded.
+  bank lead at TT, were not recorded.

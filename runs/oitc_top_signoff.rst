@@ -270,3 +270,52 @@ clock nets among them, after the repair session has judged the clock pins' slew 
 The figures were then renewed with ``signoff run signoff/oitc_top.toml --only
 size,placement,slack,power,routing,parasitics --record --out build/signoff/record_top -j 8``, which
 writes the figures of those checks to ``runs/signoff.csv``.
+
+Sixth whole run, after the ECO that routes the tile crossings in the bands (top-signoff-06)
+---------------------------------------------------------------------------------------------
+
+``signoff run signoff/oitc_top.toml --out build/signoff/oitc_top -j 8`` ran every check on
+top-final-11 (top-eco-11, flow of commit ``d4562ce``), with tile-signoff-06's views, in 40 minutes,
+and ended ``SIGNOFF FAIL oitc_top``: 26 checks passed, and routing, DRC, LVS and clocks failed only
+because their pending rows had nothing left to cover. Every check item passed.
+
+============ ==========================================================================================
+check        top-signoff-06
+============ ==========================================================================================
+slack        setup +3.1 ps at SS in func and mbist (``flush_ready`` to ``flush_pixel[11]``), +112.2 ps
+             at TT, +171.8 ps at FF, +3.0 ns in shift; hold +5.0 ps at FF (``flush_ready`` to
+             ``u_flush.u_fifo.count[4]``), +14.4 ps at TT, +19.8 ps at SS
+clocks       clock-pin slew 42.9 ps at worst (61.2 ps in top-signoff-05); port registers within 35.2
+             ps of the mean at SS, 31.6 ps at TT and 37.1 ps at FF (45.5 ps)
+routing      no marker, no short
+lvs          no short; the GDS's cells match the database
+drc          no marker in the judged rules on 242 of the die's 1,210 windows; 261,833 markers in the
+             17 rules that stock blocks break too are not judged
+record       every figure within its tolerance of ``runs/signoff.csv``
+ir           VDD 1.35% (9.46 mV at group 5's tile), VSS 1.11% (7.74 mV), against 1.8%
+============ ==========================================================================================
+
+These checks passed as well: lock, size, placement, structure, design, crossings, grid, equiv,
+parasitics, electrical, corners, bench, coverage (98.9% of lines, 99.0% of branches), macros, power
+(233.8 mW at TT), exceptions, constrained, sdc, gatesim, rtl, mutants (28 of 30, 20 of 20), levels
+and goals.
+
+The four pending rows were then removed, and the run repeated unchanged as top-signoff-07 (below).
+``make ir-report SIGNOFF_TOP_OUT=build/signoff/oitc_top_signoff06`` passed on this run's ir folder
+with the tile's: every tile instance at most 13.55 mV at 1.25 times the virus power (group 5, VDD),
+7.45 mV inside 21 mV, as before. The top's scan shift passed through all 37 chains on top-final-11
+(own-scan-top-11).
+
+Seventh whole run: the top signed off (top-signoff-07)
+--------------------------------------------------------
+
+With the four rows gone from ``signoff/pending``, the same command on the same top-final-11 ran in 42
+minutes and ended ``SIGNOFF PASS oitc_top``: 30 checks passed, and frozen, antenna, rebuilt and
+faults had nothing to judge. Its figures equal top-signoff-06's in every check, so the record check
+passed against ``runs/signoff.csv`` without a new ``--record``.
+
+What stays open at the top lies outside sign-off's checks: flat timing misses setup at SS by 27.7 ps
+into the tiles from the fragment valid ports (own-flat-routed-06), ``flush_ready`` has 3.1 ps of
+setup margin against the 20 ps that the review asks, and six groups' banks lead their tile's
+registers by less than 60 ps at FF on the routed top (lead-probe-02). Each has a row of its own in
+``signoff/pending``, which sign-off reads as the project's own.

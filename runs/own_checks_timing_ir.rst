@@ -173,6 +173,7 @@ own-flat-routed-02  -25.3 ps (TNS -1.15 ns)        -28.8 ps (TNS -3.67 ns)      
 own-flat-routed-03  -45.3 ps (TNS -5.76 ns)        -12.2 ps (TNS -0.19 ns)        -4.7 / +11.1 ps
 own-flat-routed-04  -56.2 ps (TNS -5.13 ns)        +2.1 ps                        +2.5 / +29.6 ps
 own-flat-routed-05  -27.7 ps (TNS -3.18 ns)        +5.4 ps                        +7.2 / +28.7 ps
+own-flat-routed-06  -27.7 ps (TNS -3.19 ns)        +5.2 ps                        +6.5 / +28.7 ps
 =================== ============================== ============================== ======================
 
 At SS, hold is +17.3 ps in own-flat-routed-03 (-12.0 ps in own-flat-routed-02) and into the tiles
@@ -202,6 +203,68 @@ every miss left is into a tile, from the fragment valid ports: the worst -27.7 p
 ``u_frag_in.skid_rgba[20]`` from ``frag2_valid``, then group 2's skid registers and group 6's, 10
 endpoints in the ten worst of the functional mode. Hold passes in every mode at SS and FF (+5.4 ps,
 +7.2 ps into the tiles). The fix named above was not run.
+
+own-flat-routed-06 ran on the outputs of top-signoff-06 (top-final-11, after the ECO that routes
+the tile crossings in the bands and splits the long clock leaf; ``make flat-timing
+SIGNOFF_TOP_OUT=build/signoff/oitc_top_signoff06 FLAT_OUT=build/flat/signoff11``) with those of
+tile-signoff-06, in 23 minutes, and gave the same result: setup -27.7 ps at SS into group 2's tile
+from ``frag2_valid``, hold passing in every mode (+5.2 ps, +6.5 ps into the tiles at FF). The cause
+is below.
+
+The fragment valid ports' window (fragwin-probe-01, lead-probe-01)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe on top-final-10 with sign-off's SPEF of top-signoff-05, the top's functional constraints and
+the tiles' views, one corner a session, timed ``frag2_valid`` and ``frag7_valid`` into their tiles.
+On the views both sides pass: hold at FF +23.1 ps (group 2) and +46.5 ps (group 7), setup at SS
++11.7 ps (group 2). Group 2's port passes four hold buffers and its input buffer on the top, 55.4 ps
+at FF and 126.3 ps at SS::
+
+    FF hold   reference register (u_flush.u_fifo.write_pointer[4]) clock     362.0 ps
+              frag2_valid, hold10184, hold9780, hold7811, input252, hold7812 418.4 ps at the pin
+              tile clock pin 288.3 ps, uncertainty 8.0, view's hold time 99.1 395.3 ps needed
+    SS setup  reference register (u_flush.u_fifo.slot[0].value[24]) clock    623.1 ps
+              input delay 410.0, the same five buffers                     1161.9 ps at the pin
+              tile clock pin 1266.3 ps, uncertainty 27.0, view's setup 65.6 1173.6 ps required
+
+Flat timing gives the same path -27.7 ps at SS (own-flat-routed-05), 39.4 ps worse than the views.
+Two differences make it up:
+
+- the reference register: flat timing counts the port budgets from the register nearest the mean
+  arrival over every register, the tiles' too, which is later; its reference stands at 642.9 ps
+  against 623.1 ps here, so the port's data start 19.8 ps later;
+- the tile's 5% derates, which the views leave out: the tile's data path from its pin (306.6 ps with
+  the late derate) and its register's clock, about 20 ps on this path, against the 16 ps that the
+  ECO's setup repair keeps at the tiles' clock pins.
+
+The hold buffers are there because the tiles' registers are clocked after the port's reference
+register, and because the two lie on branches that share only the clock's root buffer, so the 5%
+derates act on almost all of both latencies. Measured with the clock arrival at each tile's clock
+pin (the mean of its early and late arrival) and the views' own latency (144.1 ps at FF, 245.4 ps
+at SS), group 2's registers stand at 413.9 ps at FF and 628.7 ps at SS, 32.8 ps and 35.3 ps after
+the reference without derates (381.1 ps and 593.4 ps). With the derates the capture clock comes
+72.6 ps after the launch at FF, for hold, and 25.8 ps before it at SS, for setup. The hold buffers
+that cover the first cost about 2.2 times as much at SS (BUFx2: 11 ps at FF, 25 ps at SS). With the
+8 ps hold margin and the 14 ps that the top's hold repair adds for the views' missing derates (the
+1.14 scale), no buffer count meets both corners flat on this path. Keeping the 43 ps of setup
+uncertainty during hold repair would only leave the hold misses unrepaired, so it was not run.
+
+The cause is thus in the tree, not in the repair: either the tiles' registers are brought to the
+reference's arrival (a tile clock earlier by about 33 ps, which the paths out of the tiles, +28.7 ps
+of hold flat, and the banks' lead must then absorb), or each tile takes its own
+fragment inputs' hold on its short branches, with a minimum input delay that allows for the top's
+early launch, so that the long branch of ``frag_valid`` to its skid enables carries no hold buffer.
+Either needs a new tree or a new tile and a new top route. Neither was run. Which reference the
+flat check should use (the top's registers, as sign-off and the top's hand-off views do, or every
+register) is a question for the specification's port budgets; the flat script keeps every
+register, the stricter reading.
+
+The same probe gave the banks' lead after routing (lead-probe-01: each tile's clock pin plus the
+view's latency, less the bank's clock pin, on sign-off's SPEF): 46.5 to 64.3 ps at FF and 97.3 to
+117.2 ps at SS, against 62.1 to 71.5 and 109.0 to 127.6 ps after the tree on placement parasitics.
+Six of the eight groups lie below the specification's 60 ps at FF (group 5 at 46.5 ps, group 0 at
+47.0 ps); every lead stays under 136 ps. Hold at the banks' inputs passes at sign-off at FF
+(top-signoff-05). The lead is open.
 
 Why the tile's views are kinder than flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

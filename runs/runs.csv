@@ -138,3 +138,15 @@ own-flat-routed-05,oitc_top,flat timing,SS/FF sign-off SPEF,-27.7,-3180.2,5.4,,,
 top-signoff-05,oitc_top,sign-off,SS/TT/FF extracted,2.6,0.0,5.0,,16,,,0.0,"whole run on top-final-10 with tile-signoff-06's views, -j 8, 48 min: SIGNOFF FAIL (24 passed; failed routing, drc, lvs, clocks, record, and slack only on its pending row, now removed): setup +2.6 ps at SS (flush_ready to flush_pixel[11]), hold +5.0 ps at FF; port registers within 35.1 ps of the mean at SS, 31.5 at TT, 37.1 at FF; clock-pin slew 61.2 ps at TT on 2 pins of u_flush.count; 16 router markers, one LVS short and 2 DRC markers (M6.AUX.3) on group 2's chain_east[209]; IR VDD 1.35%, VSS 1.11%; power 233.8 mW at TT; coverage 98.9% lines, 99.0% branches; mutants 28 of 30, 20 of 20"
 guides-probe-01,oitc_top,global-route guide probe,,,,,,,,,,"probe on top-eco-10's routed database: the guides of 11 signal nets pass through a tile's obstruction, more than 1 um inside its outline (M2 to M5, or M6 outside the reserved bands): chain_east bits 193 to 212 of groups 1, 2, 3, 4 and 6 and one other net; only group 2's chain_east[209] was left off the bands by the detailed router"
 guide-fix-probe-01,oitc_top,detailed route probe (stopped),,,,,,,,,,"probe on top-eco-10's routed database at eight threads: group 2's chain_east[209] unwired and given a hand-laid guide (M3 and the via stack in the channels, M6 in the lowest reserved band from x = 404.1 to 466.3 um at y = 30.2 to 31.4 um), every other net kept: 150 markers over the whole die after the router's first pass (43 min), 139 at half of the second after 21 min; stopped before the end, so whether the net routes clean in the band is not known"
+clock-slew-probe-01,oitc_top,clock slew probe,SS/TT extracted,,,,,,,,,"probe on top-final-10: its sign-off SPEF and OpenROAD's own extraction of the database give the same clock-pin slews (u_flush.count[2] 63.8 ps at SS, 61.2 ps at TT; SS 1.04 times TT on this wire-set leaf); the ECO session of top-eco-10 had judged that pin at 53.1 ps at SS after its split, on the old wire; with a limit of 50 ps at SS the ECO on top-route-08 sizes up the same leaf's driver and gives it two sink buffers, and touches no other clock net"
+eco-parasitics-probe-01,oitc_top,ECO parasitics probe,SS/FF,,,,,,,,,probe of the ECO's functional session on top-route-08 with estimate_parasitics -global_routing ahead of reading the routed extraction: the first insert_buffer stopped with EST-0104 (inconsistent parasitics state); the ECO's repairs time the nets that they change without wire parasitics (EST-0027); not fixed
+guides-probe-02,oitc_top,"global-route guide rewrite, dry run",,,,,,,,,,"the ECO route's guide rewrite (commit d4562ce) run up to the router on top-eco-11's input: 11 nets with a guide through a tile's obstruction and 591 routed-again nets whose guide enters a tile's outline; 13 nets (the 11 chain bus nets, group 5's chain_east[71] and net9937) get a column at each pin and M6 in the lowest reserved band, no guide crosses a tile's obstruction afterwards; 24 s. A first version that also took nets with pins above or below a tile failed its own check on _00051_ (a column through the tile) and rewrote 59 nets, some inside one channel; it was narrowed to nets whose pins all lie in the channels"
+fragwin-probe-01,oitc_top,port timing probe,SS/FF sign-off SPEF,11.7,,23.1,,,,,,"probe on top-final-10 with top-signoff-05's SPEF, the functional constraints and the tiles' views: frag2_valid into group 2's tile +11.7 ps of setup at SS and +23.1 ps of hold at FF (four hold buffers and the input buffer, 55.4 ps at FF, 126.3 ps at SS); flat timing gives the same path -27.7 ps; 19.8 ps of the difference is the flat check's later reference register and about 20 ps the tile's derates; the tiles' registers stand 32.8 ps (FF) and 35.3 ps (SS) after the port's reference register without derates, on branches that share only the root buffer; record own_checks_timing_ir.rst"
+lead-probe-01,oitc_top,bank lead probe,SS/FF sign-off SPEF,,,,,,,,,"probe on top-final-10 with top-signoff-05's SPEF: the banks lead their tile's registers (tile clock pin plus the view's latency, less the bank's clock pin) by 46.5 to 64.3 ps at FF and 97.3 to 117.2 ps at SS; six groups under the specification's 60 ps at FF (62.1 to 71.5 ps after the tree on placement parasitics)"
+top-eco-11,oitc_top,ECO,SS/FF extracted (func; shift),9.9,0.0,6.7,,0,86616,,,"flow of commit d4562ce on top-route-08: clock-pin slew limit 50 ps at SS (the long leaf of u_flush.count: driver to BUFx16f, two sink buffers); 433 hold buffers and 3 in shift; the session's own figures +9.9 ps setup at SS and +6.7 ps hold at FF; 912 nets changed; incremental route of 2,995 nets (13 of them given a guide in the lowest reserved M6 band: the 11 nets whose guide crossed a tile's obstruction, group 5's chain_east[71] and net9937), 40,758 kept: 6,376, 712, 433, 20 and 4 markers in the first passes, none after the ninth, 1 h 06 min at 12 threads (peak 27.9 GB); a first start with the band rule for the eleven alone was stopped 8 min in to add the second rule; record oitc_top_routing.rst"
+top-final-11,oitc_top,final database,SS/FF extracted (flow constraints),-51.1,-3597.4,-11.0,,0,86616,,,"final stage on top-eco-11's database: the path-delay group -51.1 ps on rst_n's max_delay bound (not timed by sign-off's modes); hold -11.0 ps at FF on flush_ready to u_flush.u_fifo.count[4] with the flow's constraints (+5.0 ps at sign-off); GDS written; 713,550 um of wire, 546,138 vias"
+own-scan-top-11,oitc_top,scan shift,four-state simulation,,,,,,,,,"make scan-shift on top-final-11's database with the tile's final one: SCAN PASS 37 chains of oitc_top (2063 cycles, 5 min 8 s)"
+top-signoff-06,oitc_top,sign-off,SS/TT/FF extracted,3.1,0.0,5.0,,0,,,0.0,"whole run on top-final-11 with tile-signoff-06's views, -j 8, 40 min: SIGNOFF FAIL, every check item passed and routing, drc, lvs and clocks failed only on their pending rows, which had nothing left to cover (26 passed): setup +3.1 ps at SS (flush_ready to flush_pixel[11]), hold +5.0 ps at FF; clock-pin slew 42.9 ps at worst; port registers within 35.2 ps of the mean at SS, 31.6 at TT, 37.1 at FF; no router marker, no LVS short, no DRC marker in the judged rules on 242 of 1,210 windows; IR VDD 1.35%, VSS 1.11%; power 233.8 mW at TT; make ir-report on it: every tile instance at most 13.55 mV at 1.25 times, 7.45 mV inside 21 mV; record oitc_top_signoff.rst"
+lead-probe-02,oitc_top,bank lead probe,SS/FF sign-off SPEF,,,,,,,,,lead-probe-01 and fragwin-probe-01 repeated on top-final-11 with top-signoff-06's SPEF: the banks lead their tile's registers by 46.5 to 64.4 ps at FF and 97.3 to 117.3 ps at SS (six groups under 60 ps at FF); frag2_valid into group 2's tile +11.6 ps setup at SS and +23.1 ps hold at FF on the views
+own-flat-routed-06,oitc_top,flat timing,SS/FF sign-off SPEF,-27.7,-3190.2,5.2,,,,,,"make flat-timing SIGNOFF_TOP_OUT=build/signoff/oitc_top_signoff06 FLAT_OUT=build/flat/signoff11 on top-signoff-06 and tile-signoff-06, every mode, 23 min: hold passes in every mode at SS and FF (+5.2 ps, +6.5 ps into the tiles at FF); setup -27.7 ps at SS in func and mbist, every miss into a tile from a fragment valid port (worst frag2_valid to group 2's u_frag_in.skid_rgba[20]), unchanged from own-flat-routed-05; record own_checks_timing_ir.rst"
+top-signoff-07,oitc_top,sign-off,SS/TT/FF extracted,3.1,0.0,5.0,,0,,,0.0,"whole run on top-final-11 (as top-signoff-06) after the routing, drc, lvs and clocks pending rows were removed, -j 8, 42 min: SIGNOFF PASS oitc_top (30 passed; not applicable frozen, antenna, rebuilt, faults); the same figures as top-signoff-06: setup +3.1 ps at SS, hold +5.0 ps at FF, clock-pin slew 42.9 ps, port registers within 37.1 ps of the mean, no router marker, no LVS short, no DRC marker in the judged rules on 242 of 1,210 windows, IR VDD 1.35% and VSS 1.11%, power 233.8 mW at TT"

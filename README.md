@@ -9,37 +9,35 @@ hardened once and placed eight times in the top, `oitc_top`, between the
 sixteen 256x256 SRAM banks that hold the records. Eight fragments are
 accepted a cycle.
 
-![routed top level](doc/images/oitc_top_west_final10.png)
+![routed top level](doc/images/oitc_top_west_final11.png)
 
-The west end of the final top (top-final-10, after its ECO): the control
+The west end of the final top (top-final-11, after its ECO): the control
 region, then group 0 and group 1, each a bank (blue-grey), the tile with its
 own placed cells (orange) and a second bank, with the top's cells in green,
 its M6 wires in blue and its M7 wires in magenta. Each group's chain bus
 crosses its tile in the three reserved M6 bands. The picture is drawn by
 `scripts/layout_image.py` from the top's final database and the tile's;
-`doc/images/oitc_top_group2_final10.png` is group 2 of the same database,
-where one chain bus net (`chain_east[209]`) leaves the bands in M7 steps
-between them, and `doc/images/oitc_top_west_route06.png` the routed top
-before its ECO (top-route-06).
+`doc/images/oitc_top_group2_final11.png` is group 2 of the same database,
+`doc/images/oitc_top_group2_final10.png` group 2 of the database before, where
+one chain bus net (`chain_east[209]`) leaves the bands in M7 steps, and
+`doc/images/oitc_top_west_route06.png` the routed top before its ECO
+(top-route-06).
 
-The design is **not signed off**. The tile, reshaped to the outline that the
+Both levels pass sign-off. The tile, reshaped to the outline that the
 specification fixes at RTL freeze (57.024 x 78.840 um, 1.38:1), with its
 clock tree balanced through its clock gates and M5 straps against the drop
-under the virus load, is signed off on the current flow: `SIGNOFF PASS
-oitc_tile` (tile-signoff-06, on the flow of commit `d4e117c`). The top on
-that tile (die 1203.390 x 96.120 um, control region 80 um) is routed, its
-ECO done (top-eco-10) and its final database signed off once
-(top-signoff-05, flow of commit `e63355b`): `SIGNOFF FAIL oitc_top`. Its
-timing passes in every mode at every corner (setup +2.6 ps at SS, on
-`flush_ready`, and hold +5.0 ps at FF), and so do its port registers'
-clock arrival, its IR drop, power, DRC on the windows run except one
-rule, equivalence, the gate-level bench, coverage and mutants. It fails on
-one chain bus net of group 2 (`chain_east[209]`), which the router led out
-of the reserved M6 bands and which is shorted to VDD (routing, LVS, and one
-DRC rule on M6), on two clock pins at 61.2 ps of slew at TT against 60 ps
-(clocks), and on the recorded figures (record), which this top moved and
-which are now recorded from it in `runs/signoff.csv`. Flat
-timing across the hierarchy fails on setup at SS into the tiles. The RTL is
+under the virus load, gives `SIGNOFF PASS oitc_tile` (tile-signoff-06, on the
+flow of commit `d4e117c`). The top on that tile (die 1203.390 x 96.120 um,
+control region 80 um) gives `SIGNOFF PASS oitc_top` (top-signoff-07, on
+top-final-11 from the flow of commit `d4562ce`): setup +3.1 ps at SS on
+`flush_ready`, hold +5.0 ps at FF, no router marker, no LVS short and no DRC
+marker on the windows that the deck ran. The design is not released. Flat
+timing across the hierarchy misses setup at SS by 27.7 ps into the tiles from
+the fragment valid ports, `flush_ready` has 3.1 ps of the 20 ps margin that
+the review asks, and the banks' lead at FF on the routed top is under the
+specification's 60 ps in six groups; each stands in `signoff/pending` as the
+project's own row. Both levels were built in the working build folder over
+several sessions, not by one `make signoff` from a clean checkout. The RTL is
 frozen at commit `8d51460`.
 
 ## Targets and results
@@ -48,37 +46,37 @@ Figures of the current flow come from the runs of commit `8bdcf04` and later
 named in the table (the tile's routed and signed-off figures from the flow of
 commit `d4e117c`, the top's tree on that tile in top-cts-13 from the flow
 of commit `dccdb2f`, top-grt-11 from the flow of commit `0935b6f`, and the
-top's ECO, final database and sign-off (top-eco-10, top-final-10,
-top-signoff-05), its flat timing (own-flat-routed-05), scan shift
-(own-scan-top-10) and IR report from the flow of commit `e63355b`, on
-top-route-08 of the flow of commit `6146098`); the others from the whole
-sign-off runs of the earlier flow (top-signoff-03 on commit `b0cce56`,
-tile-signoff-05 on commit `9fea67a`). Each run is a row of
-`runs/runs.csv`, and the recorded sign-off figures are in
+top's ECO, final database and sign-off (top-eco-11, top-final-11,
+top-signoff-06 and -07), its flat timing (own-flat-routed-06), scan shift
+(own-scan-top-11), IR report and the bank lead probe (lead-probe-02) from the
+flow of commit `d4562ce`, on top-route-08 of the flow of commit `6146098`);
+the others from the whole sign-off runs of the earlier flow (top-signoff-03
+on commit `b0cce56`, tile-signoff-05 on commit `9fea67a`). Each run is a row
+of `runs/runs.csv`, and the recorded sign-off figures are in
 `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +4.2 ps at SS, hold +7.5 ps at FF, both modes, extracted; `SIGNOFF PASS oitc_tile` | tile-signoff-06 |
-| core clock, top | the same, and 2.5 ns on the fabric clock | setup +2.6 ps at SS (worst `flush_ready` to `flush_pixel[11]`), hold +5.0 ps at FF, every mode, extracted, on the signed-off tile's views; the 20 ps asked on `flush_ready` is not reached | top-signoff-05 |
+| core clock, top | the same, and 2.5 ns on the fabric clock | setup +3.1 ps at SS (worst `flush_ready` to `flush_pixel[11]`), hold +5.0 ps at FF, every mode, extracted, on the signed-off tile's views; `SIGNOFF PASS oitc_top`; the 20 ps asked on `flush_ready` is not reached (open) | top-signoff-07 |
 | tile clock tree | balanced across its clock gates | branch means within 17.2 ps at SS and 9.9 ps at FF (90.0 and 48.2 ps as built); colour and depth loops launch within 8.3 ps of their capture (about 40 ps late before); 381 hold buffers, 224 behind input ports and 101 on scan paths (3,316 before) | tile-cts-05, tile-grt-09 |
-| banks ahead of the tile registers | 60 to 80 ps at FF, setup at SS with the lead as built | 62.1 to 71.5 ps at FF, 109.0 to 127.6 ps at SS, on the signed-off tile's views after the top's tree (placement parasitics, not routed) | top-cts-13 |
-| throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-05 |
+| banks ahead of the tile registers | 60 to 80 ps at FF, setup at SS with the lead as built | routed: 46.5 to 64.4 ps at FF, under 60 ps in six groups (open), and 97.3 to 117.3 ps at SS, on sign-off's parasitics and the tile's views; 62.1 to 71.5 ps at FF after the tree on placement parasitics | lead-probe-02 on top-final-11; top-cts-13 |
+| throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-07 |
 | tile size | about 22,000 cells | 16,760 synthesized, 19,369 placed in the final layout | tile-signoff-06 |
-| top's own size | about 13,000 cells; corrected to about 29,300 (specification, Cell estimates) | 29,291 synthesized; 34,844 in the final layout | top-signoff-05 |
+| top's own size | about 13,000 cells; corrected to about 29,300 (specification, Cell estimates) | 29,291 synthesized; 34,845 in the final layout | top-signoff-07 |
 | SLVT cells | at most 28% per level | tile 3.1% in its final layout; top 0.0% synthesized | `scripts/slvt_share.py` on tile-eco-04; synthesis of the Cell estimates |
 | tile outline | near 1.4:1 at 58% utilization, at most 4,530 um2 | 57.024 x 78.840 um (4,495.8 um2), 1.38:1, 57.8% at the floorplan with scan flops and taps; 64.3% routed, of which 3.2 points are the clock tree, 2.0 the port buffers and 0.7 the hold buffers | tile-place-11, tile-signoff-06 |
-| top outline | a row of eight groups, channels at most 12 um, at most 116,000 um2 | 1203.390 x 96.120 um (115,670 um2), control region 80 um, channels 8.6 um | top-signoff-05 |
+| top outline | a row of eight groups, channels at most 12 um, at most 116,000 um2 | 1203.390 x 96.120 um (115,670 um2), control region 80 um, channels 8.6 um | top-signoff-07 |
 | reserved M6 | a third of the tile's tracks, no tile wire on them | 438 of 1,232 tracks (35.6%) in three bands; no signal, pin or supply shape on M6 in them in the final tile | `make tile-floorplan-check`; `make check-m6-bands` on tile-signoff-06 |
-| port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; every port register within 45.5 ps of the mean arrival: 35.1 ps at SS, 31.5 ps at TT, 37.1 ps at FF | top-signoff-05 |
+| port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; every port register within 45.5 ps of the mean arrival: 35.2 ps at SS, 31.6 ps at TT, 37.1 ps at FF | top-signoff-07 |
 | static IR drop, tile alone | the tile's 0.75% of 0.7 V at 1.25 times the virus power | sign-off 1.67 mV (0.24%) on the routed tile; own map 2.67 mV on VDD and 3.19 mV on VSS with the straps, 8.09 and 9.01 mV without, on the tree database at typical with placement parasitics | tile-signoff-06; tile-ir-after-02, tile-ir-before-02 (`make tile-ir-map`) |
-| static IR drop, top | 3% of 0.7 V at 1.25 times the virus power per rail and tile instance | at the virus window's power: top 1.35% (9.46 mV) on VDD and 1.11% (7.74 mV) on VSS; each tile instance, the top's drop at its pins plus the tile's own, times 1.25: at most 13.55 mV (group 5, VDD), 7.45 mV inside 21 mV | top-signoff-05, `make ir-report` on it |
-| power, virus workload | | tile 13.77 mW in the virus window at TT; top 233.8 mW at TT, each tile counted at its 13.77 mW | tile-signoff-06, top-signoff-05 |
-| DRC and LVS | no class of error beyond a stock block's | tile clean; top: 16 router markers in sign-off's routing check, one LVS short and two DRC markers of one rule (M6 may not bend) on the 242 of 1,210 windows that the deck ran, all on group 2's `chain_east[209]` and one spacing marker on group 5's `chain_east[71]` (open) | tile-signoff-06, top-signoff-05 |
+| static IR drop, top | 3% of 0.7 V at 1.25 times the virus power per rail and tile instance | at the virus window's power: top 1.35% (9.46 mV) on VDD and 1.11% (7.74 mV) on VSS; each tile instance, the top's drop at its pins plus the tile's own, times 1.25: at most 13.55 mV (group 5, VDD), 7.45 mV inside 21 mV | top-signoff-06 and -07, `make ir-report` on top-signoff-06 |
+| power, virus workload | | tile 13.77 mW in the virus window at TT; top 233.8 mW at TT, each tile counted at its 13.77 mW | tile-signoff-06, top-signoff-07 |
+| DRC and LVS | no class of error beyond a stock block's | tile clean; top: no router marker, no LVS short, no DRC marker in the judged rules on the 242 of 1,210 windows that the deck ran | tile-signoff-06, top-signoff-07 |
 | coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | sign-off's coverage check on the bench of commit `a9c8796` |
 | mutants | 85% of 30, 70% of 20 in control | top's bench: 28 of 30 and 20 of 20, 27 and 28 cannot be seen at the ports; tile: 29 of 30 and 20 of 20, 15 cannot be seen at the ports (specification, Verification) | mutants check on commit `a9c8796`'s bench; tile-mutants-01 |
-| scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on its final layout; top: all 37 chains on its final layout | `make scan-shift` on tile-eco-04 and top-final-10 (own-scan-top-10) |
-| flat timing | every mode at SS and FF across the hierarchy | hold passes in every mode (+5.4 ps at FF, +7.2 ps into the tiles); setup -27.7 ps at SS in func and mbist, every miss into a tile from a fragment valid port (open) | own-flat-routed-05 |
+| scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on its final layout; top: all 37 chains on its final layout | `make scan-shift` on tile-eco-04 and top-final-11 (own-scan-top-11) |
+| flat timing | every mode at SS and FF across the hierarchy | hold passes in every mode (+5.2 ps at FF, +6.5 ps into the tiles); setup -27.7 ps at SS in func and mbist, every miss into a tile from a fragment valid port (open) | own-flat-routed-06 |
 
 The tile's drop maps before and after the straps are
 `doc/images/oitc_tile_ir_before_vdd.png`, `oitc_tile_ir_before_vss.png`,
@@ -99,24 +97,31 @@ Closed:
   route and ECO, and its whole sign-off (tile-signoff-06), with its scan
   shift, reserved-track check and committed pin order under sign-off's
   rebuilt check;
-- the top's timing at sign-off on the tile's views (top-signoff-05): setup
-  and hold pass in every mode at SS, TT and FF. `flush_ready`'s class, which
-  had a hold buffer of the ECO on its shared read enable (-33.1 ps in
-  top-signoff-04), passes since the ECO's hold repair leaves that port's
-  fanout cone alone except the nets into single registers (commit
-  `e63355b`), at +2.6 ps;
+- the top's sign-off on the tile's views: `SIGNOFF PASS oitc_top`
+  (top-signoff-07, top-final-11). Setup and hold pass in every mode at SS,
+  TT and FF; `flush_ready`'s class, which had a hold buffer of the ECO on its
+  shared read enable (-33.1 ps in top-signoff-04), passes since the ECO's
+  hold repair leaves that port's fanout cone alone except the nets into
+  single registers (commit `e63355b`);
+- the chain bus nets that crossed a tile off the reserved bands: the ECO's
+  route gives every net whose global-route guide crosses a tile's
+  obstruction, and every net that it routes again with a whole tile between
+  its channel pins, a guide in the nearest band (13 nets); the route ended
+  with no marker after nine passes (top-eco-11), and sign-off finds no short;
+- the clock-pin slew: the ECO judges a changed clock leaf at 50 ps at SS, the
+  margin that its own new route took (42.9 ps at worst at sign-off, 61.2 ps
+  before);
 - every port register within 45.5 ps of the mean clock arrival at SS, TT and
-  FF (group 6's reset synchronizer among them, top-signoff-04 and -05);
+  FF (group 6's reset synchronizer among them);
 - the incremental ECO route at the top: the changed nets, their cells' other
-  nets, the kept nets whose segment ends on a global-routing cell boundary
-  and the nets of the route's own markers are routed again, every other net
-  keeps its wires (2,984 and 40,768 nets); it ran its forty passes without
-  a stop in 1 h 58 min, against 2 h 54 min for every net (top-eco-10);
+  nets, the kept nets whose segment ends on a global-routing cell boundary,
+  the nets of the route's own markers and the tile crossings are routed
+  again, every other net keeps its wires (2,995 and 40,758 nets), in 1 h 06
+  min against 2 h 54 min for every net (top-eco-11);
 - the top's scan shift through all 37 chains and the IR report per tile
   instance on the final top (at least 7.45 mV inside 21 mV);
-- `make handoff` on the final databases of both levels (tile-signoff-06's
-  tile, top-final-10), run once in the working build folder, not yet from a
-  clean checkout;
+- `make handoff` on the final databases of both levels, run in the working
+  build folder, not yet from a clean checkout;
 - the project's own scan shift simulation, four-state reset simulation,
   reserved-track check, floorplan and scan check (with the narrowed windows),
   flat timing script, IR report and the tile's own drop map, each seen to
@@ -124,30 +129,23 @@ Closed:
 - the integration notes (`doc/integration.rst`), whose changing figures name
   their runs.
 
-Open, each listed in `signoff/pending` where sign-off judges it:
-- group 2's chain bus net `chain_east[209]`: its global-route guide runs on
-  M4 straight across the tile, which the tile's abstract obstructs (the
-  top's global route accepts overflow, 525 at top-grt-13), and the detailed
-  router took it out of the reserved M6 bands in M7 steps, where it is
-  shorted to VDD and to the tile's outline. Sign-off's routing, LVS and one
-  DRC rule (M6 may not bend) fail on it; every route of this floorplan has
-  ended with markers on chain bus nets at the tiles' outlines. A probe that
-  routed the net alone on its old guide reached 20% of the router's first
-  pass in 13 minutes at four threads and was stopped (route-one-probe-01).
-  Not fixed;
-- two clock pins of the output FIFO's counter (`u_flush.count`) at 61.2 ps
-  of slew at TT against 60 ps after the ECO's route, which routes the
-  changed cells' clock nets again after the repair session has judged their
-  slew (57.5 ps on top-final-09). Not fixed;
-- `flush_ready`'s margin: +2.6 ps at SS at sign-off against the 20 ps that
+Open, each listed in `signoff/pending` as the project's own row:
+- flat timing (own-flat-routed-06): setup at SS into the tiles (-27.7 ps)
+  from the fragment valid ports. The tiles' registers are clocked about 34 ps
+  after the ports' reference register, on clock branches that share only the
+  root buffer, so with the 5% derates the hold buffers that FF needs on
+  these ports cost more setup at SS than the window holds; no repair at the
+  top can close it. The fix lies in the top's tree (the tiles' registers at
+  the reference's arrival) or in the tile (hold on its fragment inputs'
+  short branches), and was not run. Hold passes flat in every mode;
+- `flush_ready`'s margin: +3.1 ps at SS at sign-off against the 20 ps that
   the review asks;
-- flat timing (own-flat-routed-05): setup at SS into the tiles (-27.7 ps),
-  from the fragment valid ports, whose hold buffers at the top take the setup margin
-  that the ECO's setup repair keeps at the tiles' clock pins; its hold
-  repair does not keep it. Hold passes flat in every mode at SS and FF;
-- the banks' lead after routing (62.1 to 71.5 ps at FF after the tree, not
-  measured on the routed top);
-- release 1.0.
+- the banks' lead after routing: 46.5 to 64.4 ps at FF, under the 60 ps of
+  the specification in six groups, since the tree was tuned on placement
+  parasitics (hold at the bank inputs passes);
+- the ECO's repairs time the nets that they change without wire parasitics;
+- one `make signoff` from a clean checkout and an empty build folder, which
+  takes longer than a working session on this machine, and release 1.0.
 
 ## Use
 
