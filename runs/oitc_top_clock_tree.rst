@@ -364,3 +364,53 @@ top-grt-07  -4.8 ps       -0.7 ps       +12.2 ps          1,625        1,576
 Not done: the detailed route, since global route did not end without overflow and the flush port
 lacks its margin; the ECO; the top's sign-off; flat timing on this tree.
 
+
+The banks' lead retuned on the routed tree (top-eco-12, top-eco-13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Routed, the banks led their tile's registers by 46.5 to 64.4 ps at FF, under 60 ps in six groups
+(lead-probe-02), though the tree had tuned them to 62.1 to 71.5 ps on placement's estimates. Each bank
+pin is reached from its group's feed through the north buffer (``clk_north_g<g>``, BUFx8, shared by
+the group's two banks), one BUFx2 delay buffer (none in group 7) and the bank's BUFx8 driver
+(``clk_bank_g<g>_<b>``) at the north end of the bank column (clkpath-probe-01). The ECO's functional
+session (``flow/oitc_top/eco_func.tcl``, step 0) now measures every bank's lead at both corners on
+the routed extraction, with the tile's latency from its views, and retunes each bank with less than
+4 ps inside the specification's window (60 to 80 ps at FF, under 136 ps at every corner): among the
+driver masters of ``ECO_BANK_DRIVERS``, each swapped in place and measured, with and without the delay
+buffer, whose removal adds its stage as measured, it takes the plan with the widest margin. The
+stages scale differently between the corners (leadopt-probe-01), which is what lets a plan move the
+lead at FF without pushing SS over 136 ps::
+
+    knob (group 0, bank 0)      at FF     at SS
+    remove the delay buffer     +13.4     +24.8
+    driver BUFx8 RVT            -3.3      -10.7
+    driver BUFx8 SLVT           +2.0      +6.3
+    driver BUFx6f               +2.1      +1.6
+    driver BUFx12f              +3.8      +7.5
+    driver BUFx4f               -2.4      -8.7
+
+In top-eco-12 it retuned 14 banks and removed 12 delay buffers; group 3 kept its own (margins of 4.3
+and 5.0 ps), and group 7, which has no delay buffer, took BUFx12f drivers. The routed result
+(lead-probe-03, top-final-12 with its own extraction, which equals sign-off's) fell short of the
+plans by 1.5 to 8.5 ps at FF: the larger drivers load the north buffer (2.2 ps later in group 0) and,
+with the delay buffer gone, take the north wire's slower edge, so the stages do not add up:
+
+======= ================== ================== ================== ==================
+group   before, FF         planned, FF        routed, FF         routed, SS
+======= ================== ================== ================== ==================
+0       47.0, 47.7         64.6, 63.9         59.2, 57.2         124.3, 116.1
+1       56.0, 56.4         66.4, 66.7         64.8, 65.3         119.5, 120.0
+2       53.9, 53.7         67.4, 67.3         63.6, 63.8         124.3, 124.5
+3       63.7, 64.4         kept               63.5, 64.3         113.8, 114.8
+4       61.6, 62.5         71.0, 71.7         63.2, 63.2         114.9, 114.9
+5       46.5, 46.8         64.0, 64.8         61.6, 61.2         125.9, 125.6
+6       49.8, 49.2         65.4, 64.8         60.5, 61.7         119.4, 120.7
+7       54.1, 54.6         63.1, 63.1         62.7, 64.9         127.9, 130.6
+======= ================== ================== ================== ==================
+
+(ps, bank 0 and bank 1; "before" is lead-probe-02 on top-final-11 with sign-off's SPEF, "planned" the
+session's own figures on the extraction of top-route-08.) Group 0 stayed under 60 ps. Swapped in place
+on top-final-12's routed database (northopt-probe-01), group 0's north buffer as BUFx10 and its east
+driver as BUFx12f gave 62.0 and 62.9 ps at FF and 129.7 and 130.6 ps at SS; an SLVT or BUFx12f north
+buffer reached 63 to 69 ps at FF but 135 to 148 ps at SS. The ECO now takes those two masters after
+the plans (``ECO_BANK_MASTERS``), which top-eco-13 ran; its figures are in the routing record.

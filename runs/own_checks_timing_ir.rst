@@ -266,6 +266,61 @@ Six of the eight groups lie below the specification's 60 ps at FF (group 5 at 46
 47.0 ps); every lead stays under 136 ps. Hold at the banks' inputs passes at sign-off at FF
 (top-signoff-05). The lead is open.
 
+The fragment valid chains in SLVT (flatvt-probe-01, flatplan-probe-01)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window of each ``frag<g>_valid`` chain (its input buffer and the hold buffers of the top's
+repair) lies between hold at FF and setup at SS, both in flat timing. With the derates a buffer of
+the chain counts early at FF and late at SS, so what decides whether a buffer count fits the window
+is how much slower the buffer is at SS than at FF. The kit's views give, for a BUFx2 at 11 ps of
+input slew and 0.7 fF::
+
+    RVT   FF 13.8 ps   SS 25.6 ps   1.85
+    LVT   FF 11.6 ps   SS 19.8 ps   1.70
+    SLVT  FF 10.2 ps   SS 16.4 ps   1.61
+
+With the derates (1.05 late, 0.95 early) group 2's window allowed at most 2.02: the five RVT
+buffers of its chain took 55.4 ps at FF (hold +10.6 ps) and 126.3 ps at SS (setup -27.7 ps).
+flatvt-probe-01 ran the flat session of top-signoff-07 and tile-signoff-06 in func, swapped each
+chain's buffers for their SLVT twins in place (OpenSTA's ``replace_cell``), and then added one and
+two SLVT BUFx2 in front of the tile (``make_instance``, no wire)::
+
+    group   as built            SLVT chain          SLVT, one added
+            setup SS  hold FF   setup SS  hold FF   setup SS  hold FF
+    0       -13.4     +25.3     +5.1      +20.3     -9.8      +28.2
+    1        -5.7     +15.6     +22.8     +7.9      +7.8      +15.8
+    2       -27.7     +10.6     +18.6     -2.1      +3.7      +5.9
+    3       -17.7     +27.5     +1.3      +22.3     -13.5     +30.2
+    4       -17.4     +19.2     +20.1     +8.9      +5.2      +16.8
+    5        -8.1     +22.6     +20.4     +14.8     +5.4      +22.7
+    6       -20.3     +30.7     +5.0      +23.7     -10.0     +31.7
+    7       (not printed) +34.5 -2.5      +30.9
+
+(ps; group 7's slow line came from flatplan-probe-01, which repeated the SLVT chains with one buffer
+added in group 2 only.) An SLVT BUFx2 on the chain is worth about 15 ps of setup at SS and 8 ps of
+hold at FF. The ECO therefore makes every chain SLVT after its hold repair, adds one SLVT buffer in
+group 2, whose tile clock pin comes about 30 ps after the others' (clkpath-probe-01: the west branch
+of its trunk net is 24.6 ps slower at FF than the east one), and takes out one hold buffer in groups
+0, 3 and 6 and two in group 7, where the SLVT chain kept 20 to 31 ps of hold and little setup
+(``ECO_VALID_CHAIN_ADD``). Expected from these figures: every port at least +3.7 ps of setup and +5.9
+ps of hold, group 2 the thinnest. The top used no SLVT cell before; the specification allows 28%.
+
+flatplan-probe-01 also showed what the fragment ports had hidden: with every fragment valid port
+near zero the worst flat setup path is ``flush_ready`` to the flush output register at -16.7 ps,
+the path that sign-off passes at +3.1 ps. The flat check counts the port budgets from the register
+nearest the mean of every register, the tiles' too, which stands about 20 ps later than the top's
+own (see above), so each of the top's input paths loses those 20 ps in flat timing and each output
+path gains them. The design review asks 20 ps on ``flush_ready`` (T3), which covers it; the ECO's
+setup repair now keeps that margin on the registers behind ``flush_ready`` and may use SLVT there.
+
+Flat timing of the top with those chains passed in every mode at SS and FF (own-flat-final-13, on
+top-final-13's own netlist and extraction): setup +0.8 ps at SS (``flush_ready`` to
+``flush_data[138]``, one of the registers that the ECO's step 6 gave a hold buffer) and +1.6 ps into
+the tiles (``frag2_valid`` into group 2's skid registers, the group whose tile clock comes late);
+hold +3.2 ps at FF, +5.9 ps into the tiles, +43.2 ps out of them. The margins are thin: group 2's
+window and the flush port's are what the late tile clock of group 2 and the flat check's later
+reference register leave.
+
 Why the tile's views are kinder than flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -4,13 +4,19 @@
 # resets' paths look like setup misses that sign-off never times (top-eco-03). Here sign-off's own
 # functional constraints are read, at the slow and fast corners, and the routed top is repaired in
 # this order:
+#   0. the banks' clock drivers, so that each bank leads its tile's registers by the specification's
+#      60 to 80 ps at FF and under 136 ps at every corner, measured on the routed tree
 #   1. clock nets whose sinks' slew is over ECO_CLOCK_SLEW_PS at the slow corner: the driver is sized
 #      up, and sinks that stay over get a buffer of their own beside them (sign-off's clock-pin slew
 #      limit is 60 ps at TT, and the slow corner's slew is about 1.16 times the typical one there)
 #   2. nets over the slew and capacitance limits (repair_design, with margins)
-#   3. setup by sizing, threshold swaps and pin swaps only (ECO_REPAIR_ARGS): buffer removal crashed
-#      and rebuffering stopped on the routed top (top-eco-01, top-eco-02)
+#   3. setup by sizing, threshold swaps (SLVT too) and pin swaps only (ECO_REPAIR_ARGS): buffer removal
+#      crashed and rebuffering stopped on the routed top (top-eco-01, top-eco-02); the tiles' inputs and
+#      the registers behind flush_ready keep margins while it runs
 #   4. hold with a margin (ECO_HOLD_MARGIN_PS)
+#   5. the fragment valid ports' buffer chains swapped to SLVT, whose window between hold at FF and
+#      setup at SS the other flavours do not fit
+#   6. a hold buffer in front of each register behind flush_ready that has little hold and much setup
 # Only new and resized cells move when they are legalized. The global router follows the changes, and
 # every signal net is routed again on the guides in the ECO's route session.
 source flow/common/open_corners.tcl
@@ -57,6 +63,129 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# 0. the banks' lead over their tile's registers, on the routed tree
+# The tree tunes each bank's clock driver on placement's wire estimates (flow/oitc_top/cts.tcl, 62.1 to
+# 71.5 ps at FF). Routed, the banks led by 46.5 to 64.4 ps at FF and 97.3 to 117.3 ps at SS, under the
+# specification's 60 ps at FF in six groups (lead-probe-02). A bank's lead is its tile's clock pin
+# plus the tile's latency from its view, less the bank's clock pin. Here the routed lead is measured at
+# both corners, and each bank with less than ECO_BANK_LEAD_MARGIN_PS inside the window (at FF between
+# the two figures of ECO_BANK_LEAD_FF_PS, at SS under ECO_BANK_LEAD_MAX_PS, below which the tile's read
+# data holds) gets the plan with the widest margin among: its clock driver swapped for each master in
+# ECO_BANK_DRIVERS, each measured in place, and the delay buffer in front of the driver removed, which
+# gains that buffer's stage as measured. The stages scale differently between the corners (the delay
+# buffer 13.5 ps at FF and 25 ps at SS, an RVT driver -3.3 and -10.7 ps, a BUFx6f +2.2 and +1.7 ps,
+# leadopt-probe-01), so a plan can move the FF lead without pushing SS over its bound. A plan whose
+# bank pin's slew at SS exceeds ECO_CLOCK_SLEW_PS is not taken.
+proc view_latency {lib} {
+  set view [open $lib]
+  set text [read $view]
+  close $view
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> found($kind)]} { error "eco_func: no $kind clock tree path in $lib" }
+  }
+  return [expr {($found(min) + $found(max)) / 2.0}]
+}
+set tile_latency(slow) [view_latency $::env(TILE_LIB_SLOW)]
+set tile_latency(fast) [view_latency $::env(TILE_LIB_FAST)]
+proc clock_at {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+proc bank_lead {tile bank corner} {
+  return [expr {[clock_at $tile/clk $corner] + $::tile_latency($corner) - [clock_at $bank/clk $corner]}]
+}
+proc lead_margin {fast slow} {
+  lassign $::env(ECO_BANK_LEAD_FF_PS) low high
+  return [expr {min($fast - $low, $high - $fast, $::env(ECO_BANK_LEAD_MAX_PS) - $slow)}]
+}
+set bank_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(BANK_CELL)" *] -filter "name == clk"]
+if {[llength $bank_pins] != 16} { error "eco_func: [llength $bank_pins] bank clock pins" }
+set lead_plans {}
+foreach pin $bank_pins {
+  set bank [get_full_name [get_cells -of_objects $pin]]
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set driver_name [get_full_name $driver]
+  if {![regexp {^clk_bank_g(\d+)_\d+$} $driver_name -> group]} { error "eco_func: bank $bank is driven by $driver_name" }
+  set tile "group\[$group\].u_tile"
+  if {![llength [get_cells -quiet $tile]]} { error "eco_func: no tile $tile for bank $bank" }
+  set master [get_property $driver ref_name]
+  set base_fast [bank_lead $tile $bank fast]
+  set base_slow [bank_lead $tile $bank slow]
+  set base_margin [lead_margin $base_fast $base_slow]
+  set line [format "eco_func: bank %s lead %.1f ps at FF, %.1f ps at SS, margin %.1f ps" $bank $base_fast $base_slow $base_margin]
+  if {$base_margin >= $::env(ECO_BANK_LEAD_MARGIN_PS)} {
+    puts "$line, kept"
+    continue
+  }
+  # the delay buffer in front of the driver, if it drives nothing else
+  set delay ""
+  set feed [get_pins -of_objects [get_nets -of_objects [get_pins $driver_name/A]] -filter "direction == output"]
+  set feed_cell [get_cells -of_objects $feed]
+  if {[string match clk_delay_* [get_full_name $feed_cell]] && [llength [get_pins -of_objects [get_nets -of_objects $feed] -filter "direction == input"]] == 1} {
+    set delay [get_full_name $feed_cell]
+    foreach corner {fast slow} {
+      set removal($corner) [expr {[clock_at $driver_name/A $corner] - [clock_at $delay/A $corner]}]
+    }
+  }
+  set best [list $base_margin $master 0 $base_fast $base_slow]
+  foreach candidate $::env(ECO_BANK_DRIVERS) {
+    replace_cell $driver $candidate
+    set fast [bank_lead $tile $bank fast]
+    set slow [bank_lead $tile $bank slow]
+    set slew [get_property $pin slew_max]
+    replace_cell $driver $master
+    if {$slew > $::env(ECO_CLOCK_SLEW_PS)} continue
+    foreach remove [expr {$delay eq "" ? {0} : {0 1}}] {
+      set plan_fast [expr {$fast + ($remove ? $removal(fast) : 0)}]
+      set plan_slow [expr {$slow + ($remove ? $removal(slow) : 0)}]
+      set margin [lead_margin $plan_fast $plan_slow]
+      if {$margin > [lindex $best 0] + 0.5} { set best [list $margin $candidate $remove $plan_fast $plan_slow] }
+    }
+  }
+  lassign $best margin candidate remove plan_fast plan_slow
+  append line [format ": %s%s, %.1f ps at FF and %.1f ps at SS expected, margin %.1f ps" $candidate \
+    [expr {$remove ? ", $delay removed" : ""}] $plan_fast $plan_slow $margin]
+  puts $line
+  dict set lead_plans $driver_name [list $candidate [expr {$remove ? $delay : ""}]]
+}
+dict for {driver_name plan} $lead_plans {
+  lassign $plan candidate delay
+  if {$candidate ne [get_property [get_cells $driver_name] ref_name]} { replace_cell [get_cells $driver_name] $candidate }
+  if {$delay ne ""} {
+    # the driver takes the delay buffer's input net, and the buffer and its output net go
+    set delay_inst [$block findInst $delay]
+    set input [[$delay_inst findITerm A] getNet]
+    set output [[$delay_inst findITerm Y] getNet]
+    set driver_input [[$block findInst $driver_name] findITerm A]
+    $driver_input disconnect
+    $driver_input connect $input
+    odb::dbInst_destroy $delay_inst
+    odb::dbNet_destroy $output
+  }
+}
+foreach pin $bank_pins {
+  set bank [get_full_name [get_cells -of_objects $pin]]
+  regexp {^group\[(\d+)\]} $bank -> group
+  puts [format "eco_func: bank %s lead after the plans %.1f ps at FF, %.1f ps at SS (changed nets without wires)" $bank \
+    [bank_lead "group\[$group\].u_tile" $bank fast] [bank_lead "group\[$group\].u_tile" $bank slow]]
+}
+puts "eco_func: [dict size $lead_plans] bank clock drivers changed"
+# The plans' figures add the stages as measured one by one, and the route then read less: on
+# top-final-12 the banks led by 57.2 to 65.3 ps at FF against 63.1 to 71.7 ps expected, group 0 under
+# 60 ps (59.2 and 57.2 ps), since the larger drivers load the north buffer and take the slower edge of
+# its wire once the delay buffer is gone (lead-probe-03). Swapped in place on that routed database,
+# group 0's north buffer as BUFx10 and its east driver as BUFx12f gave 62.0 and 62.9 ps at FF and
+# 129.7 and 130.6 ps at SS (northopt-probe-01). ECO_BANK_MASTERS names such cells and their masters,
+# taken after the plans.
+foreach {name master} $::env(ECO_BANK_MASTERS) {
+  set cell [get_cells $name]
+  if {![llength $cell]} { error "eco_func: no clock cell $name" }
+  puts "eco_func: $name [get_property $cell ref_name] to $master"
+  replace_cell $cell $master
+}
 
 # 1. clock-pin slew
 # slews are read in the Liberty's unit, ps
@@ -129,10 +258,36 @@ if {![llength $tile_clocks]} {
 set_clock_uncertainty -setup $::env(ECO_TILE_SETUP_UNCERTAINTY_PS) $tile_clocks
 set_clock_uncertainty -hold $::env(ECO_TILE_HOLD_UNCERTAINTY_PS) $tile_clocks
 puts "eco_func: setup uncertainty $::env(ECO_TILE_SETUP_UNCERTAINTY_PS) ps at [llength $tile_clocks] tile clock pins"
+# The registers that the ports of ECO_MARGIN_PORTS reach take ECO_MARGIN_SETUP_UNCERTAINTY_PS the same
+# way. flush_ready has the port budget's 455 ps and then loads the flush output register and the FIFO's
+# read side in the same cycle; the design review asks 20 ps of setup there at SS, and sign-off gave it
+# +3.1 ps on top-final-11 (top-signoff-07). Flat timing counts the port budgets from a register about
+# 20 ps later, and gave the same path -16.7 ps (flatplan-probe-01).
+set margin_clocks {}
+foreach port $::env(ECO_MARGIN_PORTS) {
+  foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    lappend margin_clocks {*}[get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+  }
+}
+set margin_clocks [lsort -unique $margin_clocks]
+if {[llength $::env(ECO_MARGIN_PORTS)] && ![llength $margin_clocks]} {
+  error "eco_func: no register behind $::env(ECO_MARGIN_PORTS)"
+}
+if {[llength $margin_clocks]} {
+  set_clock_uncertainty -setup $::env(ECO_MARGIN_SETUP_UNCERTAINTY_PS) $margin_clocks
+  set_clock_uncertainty -hold $::env(ECO_TILE_HOLD_UNCERTAINTY_PS) $margin_clocks
+}
+puts "eco_func: setup uncertainty $::env(ECO_MARGIN_SETUP_UNCERTAINTY_PS) ps at [llength $margin_clocks] register clock pins behind $::env(ECO_MARGIN_PORTS)"
+# The flavours of ECO_SETUP_VT are free to setup repair only; hold repair keeps the level's own.
+foreach flavour $::env(ECO_SETUP_VT) { unset_dont_use *_ASAP7_75t_[string map {VT ""} $flavour] }
+set_dont_use $::env(SYNTH_DONT_USE)
 set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) {*}$repair_args
+foreach flavour $::env(ECO_SETUP_VT) { set_dont_use *_ASAP7_75t_[string map {VT ""} $flavour] }
 eco_summary "after setup repair, with the tiles' margin"
 unset_clock_uncertainty -setup -hold $tile_clocks
+if {[llength $margin_clocks]} { unset_clock_uncertainty -setup -hold $margin_clocks }
 eco_summary "after setup repair"
 
 # 4. hold
@@ -186,6 +341,121 @@ if {[info exists ::env(ECO_HOLD_KEEP_CONE)] && [llength $::env(ECO_HOLD_KEEP_CON
 repair_hold_keeping -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 0
 if {[llength $cone_keep]} { unset_dont_touch $cone_keep }
 eco_summary "after hold repair"
+
+# 5. the fragment valid ports' buffer chains in SLVT
+# frag<g>_valid reaches its tile through the top's input buffer and the hold buffers that FF needs,
+# and in the tile it loads every skid register's enable. Flat timing found no buffer count on this
+# chain that meets setup at SS and hold at FF together: the tile's registers are clocked after the
+# ports' reference register on branches that share only the root buffer, so the derates give the
+# chain a window that LVT and RVT buffers, about 2.3 times slower at SS than at FF with the derates,
+# do not fit (own-flat-routed-06 -27.7 ps at SS, fragwin-probe-01). SLVT buffers are about 1.6 times
+# slower at SS than at FF in the kit's views. With every buffer of each chain swapped for its SLVT
+# twin on top-final-11, flat timing gave each port both checks (flatvt-probe-01): setup at SS +1.3 to
+# +22.8 ps and hold at FF +7.9 to +30.9 ps, except group 2, whose tile clock pin comes 30 ps after the
+# others' and whose hold fell to -2.1 ps; one SLVT BUFx2 more in front of its tile gave +3.7 ps and
+# +5.9 ps. The chains of groups 0, 3, 6 and 7 kept 20 to 31 ps of hold with setup at +5.1, +1.3, +5.0
+# and -2.5 ps (flatplan-probe-01), and an SLVT BUFx2 there costs about 15 ps of setup at SS and 8 ps of
+# hold at FF. So each buffer on the chain from a port of ECO_VALID_CHAIN_PORTS to its first load that is
+# not a buffer becomes SLVT, and ECO_VALID_CHAIN_ADD names the ports that get SLVT buffers more in front
+# of the tile, or hold buffers fewer (a negative count), and how many, each count the one that gives
+# the port the larger of its two smaller slacks on those figures. The swap keeps each cell's footprint
+# and wires. The top's cells are otherwise LVT and
+# RVT (PLACE_VT); the specification allows SLVT up to 28% of a level's cells.
+proc slvt_twin {master} {
+  if {![regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_SL twin]} { error "eco_func: no SLVT twin for $master" }
+  return $twin
+}
+array set chain_add $::env(ECO_VALID_CHAIN_ADD)
+set chain_swapped 0
+set chain_added 0
+foreach port $::env(ECO_VALID_CHAIN_PORTS) {
+  set net [get_nets $port]
+  set chain {}
+  while {1} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} break
+    set cell [get_cells -of_objects [lindex $loads 0]]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    lappend chain $cell
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  if {![llength $chain]} { error "eco_func: $port drives no buffer chain" }
+  foreach cell $chain {
+    set twin [slvt_twin [get_property $cell ref_name]]
+    if {$twin ne [get_property $cell ref_name]} {
+      replace_cell $cell $twin
+      incr chain_swapped
+    }
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set count [expr {[info exists chain_add($port)] ? $chain_add($port) : 0}]
+  # A negative count removes that many of the hold buffers nearest the tile: each one's loads move to
+  # its input net, and the buffer and its output net go.
+  set removed {}
+  foreach cell [lreverse $chain] {
+    if {[llength $removed] >= -$count} break
+    set name [get_full_name $cell]
+    if {![string match hold* $name]} continue
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend removed $name
+  }
+  if {$count < 0 && [llength $removed] != -$count} {
+    error "eco_func: $port has [llength $removed] hold buffers to remove, not [expr {-$count}]"
+  }
+  if {[llength $removed]} {
+    puts "eco_func: $port loses hold buffers $removed"
+    set count 0
+    set chain [get_cells -quiet [lmap cell $chain { expr {[get_full_name $cell] in $removed ? [continue] : [get_full_name $cell]} }]]
+  }
+  set last [lindex $chain end]
+  set box [[sta::sta_to_db_inst $last] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set i 1} {$i <= $count} {incr i} {
+    set name eco_valid_${port}_$i
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_full_name $net] -load_pins $loads \
+      -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] -buffer_name $name -net_name ${name}_out
+    set net [get_nets ${name}_out]
+    incr chain_added
+  }
+  puts "eco_func: $port chain [lmap cell $chain { get_full_name $cell }] in SLVT, $count added before [lmap pin $loads { get_full_name $pin }]"
+}
+puts "eco_func: $chain_swapped chain buffers swapped to SLVT, $chain_added added"
+eco_summary "after the fragment valid chains"
+
+# 6. hold at the registers behind ECO_MARGIN_PORTS
+# Hold repair leaves the shared nets of flush_ready's cone alone, and setup repair with SLVT made that
+# cone faster at FF too: on top-final-12 sign-off read -1.9 ps of hold at FF on flush_ready to the FIFO's
+# count[4] and +0.4 ps at the flush output register, with 58.9 and 64.9 ps of setup at SS (top-signoff-08,
+# cnt-probe-01), where this session had read at least +3.4 ps. Each such register whose hold here is under
+# ECO_MARGIN_HOLD_PS, and whose setup is over ECO_MARGIN_HOLD_SETUP_PS, gets a buffer of
+# ECO_MARGIN_HOLD_BUFFER in front of its data pin alone.
+set margin_buffers 0
+foreach clock_pin $margin_clocks {
+  set cell [get_cells -of_objects $clock_pin]
+  set data [get_pins -quiet -of_objects $cell -filter "name == D"]
+  if {![llength $data]} continue
+  set hold [get_property $data slack_min]
+  set setup [get_property $data slack_max]
+  if {$hold >= $::env(ECO_MARGIN_HOLD_PS) || $setup <= $::env(ECO_MARGIN_HOLD_SETUP_PS)} continue
+  incr margin_buffers
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set name eco_margin_hold_$margin_buffers
+  insert_buffer -buffer_cell $::env(ECO_MARGIN_HOLD_BUFFER) -net [get_full_name [get_nets -of_objects $data]] -load_pins $data \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] -buffer_name $name -net_name ${name}_out
+  puts [format "eco_func: %s hold %.1f ps, setup %.1f ps: %s" [get_full_name $data] $hold $setup $name]
+}
+puts "eco_func: $margin_buffers hold buffers behind $::env(ECO_MARGIN_PORTS)"
+eco_summary "after the hold of the margin registers"
 
 # Only new and resized cells move: the others are locked while the new ones are legalized.
 set locked {}

@@ -392,8 +392,9 @@ if {[llength $unguided]} {
   error "eco_route: [llength $unguided] changed nets have no guide, first [lrange $unguided 0 9]"
 }
 
-# fill before routing, as in the route stage
-filler_placement $::env(ROUTE_FILL_CELLS)
+# fill before routing, as in the route stage, with the ECO's own list, which holds the flavours that
+# the repairs may add
+filler_placement $::env(ROUTE_ECO_FILL_CELLS)
 global_connect
 check_placement -verbose
 

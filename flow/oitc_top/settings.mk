@@ -160,6 +160,8 @@ export ROUTE_REPAIRS =
 # fill of each flavour in use, since the rows of each flavour take only its own fill
 export ROUTE_FILL_CELLS = $(foreach vt,L R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# The ECO's route fills with SLVT too, since its repairs may place SLVT cells (DPL-0050 without them).
+export ROUTE_ECO_FILL_CELLS = $(ROUTE_FILL_CELLS) $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_SL)
 # The detailed router's first pass takes about 35 minutes and 18 GB here.
 export ROUTE_END_ITERATION = 40
 
@@ -218,6 +220,23 @@ export ECO_HOLD_MARGIN_PS = 8
 # flush_ready's fanout cone, up to the nets into single registers, stays out of the ECO's hold repair
 # (flow/oitc_top/eco_func.tcl says why)
 export ECO_HOLD_KEEP_CONE = flush_ready
+# The banks' lead on the routed tree (flow/oitc_top/eco_func.tcl, step 0): the specification's window
+# at FF, its bound at every corner (the tile takes 60 ps as its read data's earliest arrival, which
+# holds while the lead stays under 136 ps), the margin inside both below which a bank is retuned, and
+# the masters that its clock driver may take. SLVT is left out: it moves the lead about three times as
+# much at SS as at FF (leadopt-probe-01).
+export ECO_BANK_LEAD_FF_PS = 60 80
+export ECO_BANK_LEAD_MAX_PS = 136
+export ECO_BANK_LEAD_MARGIN_PS = 4
+# Cells of the bank clock that take a master of their own after the plans (northopt-probe-01).
+export ECO_BANK_MASTERS = clk_north_g0 BUFx10_ASAP7_75t_L clk_bank_g0_1 BUFx12f_ASAP7_75t_L
+export ECO_BANK_DRIVERS = BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The fragment valid ports' buffer chains, made SLVT after hold repair, and the SLVT buffers added in
+# front of a tile or the hold buffers taken out (flow/oitc_top/eco_func.tcl, step 5; flatvt-probe-01,
+# flatplan-probe-01).
+export ECO_VALID_CHAIN_PORTS = $(foreach g,0 1 2 3 4 5 6 7,frag$(g)_valid)
+export ECO_VALID_CHAIN_ADD = frag2_valid 1 frag0_valid -1 frag3_valid -1 frag6_valid -1 frag7_valid -2
 # The shift session now repairs the scan inputs too, whose hold the functional session has already
 # brought to its 8 ps in the functional mode; at 12 ps it added 420 buffers on top-route-06's database
 # to lift scan paths from 8 to 12 ps (eco-shift-probe-01), so it keeps the functional margin.
@@ -227,6 +246,19 @@ export ECO_SHIFT_HOLD_MARGIN_PS = 8
 # hold uncertainty stays the SDC's 8 ps.
 export ECO_TILE_SETUP_UNCERTAINTY_PS = 43
 export ECO_TILE_HOLD_UNCERTAINTY_PS = 8
+# The registers behind flush_ready keep the design review's 20 ps of setup at SS while setup is
+# repaired (27 + 20 ps of uncertainty), and setup repair may swap cells to SLVT as well as LVT and RVT
+# (flow/oitc_top/eco_func.tcl, step 3).
+export ECO_MARGIN_PORTS = flush_ready
+export ECO_MARGIN_SETUP_UNCERTAINTY_PS = 47
+export ECO_SETUP_VT = SLVT
+# After hold repair, a register behind those ports with less than 14 ps of hold at FF in the session
+# (which read at least 5 ps more there than sign-off did on top-final-12) and more than 50 ps of setup
+# at SS gets an LVT BUFx2 in front of its data pin, about 11 ps at FF and 21 ps at SS, which leaves
+# flat timing, about 20 ps stricter on these paths, some setup.
+export ECO_MARGIN_HOLD_PS = 14
+export ECO_MARGIN_HOLD_SETUP_PS = 50
+export ECO_MARGIN_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 # At the clock tree, setup repair spent 2,100 iterations on the flush output register's enable
 # without gain, so the ECO's repair is bounded. On the routed top its buffer removal crashed (signal
 # 11 in Resizer::stitchTrees) and its rebuffering stopped on a net whose global route misses a pin
