@@ -199,9 +199,16 @@ cases. The T rows give the state at the runs that they name.
        read enable's AO32 (-33.1 ps at sign-off, top-signoff-04); the ECO
        now keeps hold repair off the port's whole fanout cone except the
        nets into single registers, and sign-off's setup is +2.6 ps at SS on
-       ``flush_ready`` (top-signoff-05), short of the 20 ps asked.
-     - open (margin): top-cts-10, top-cts-11, top-grt-09, top-grt-10,
-       top-eco-05, top-signoff-04, top-signoff-05
+       ``flush_ready`` (top-signoff-05), short of the 20 ps asked. The ECO's
+       setup repair now keeps 20 ps more on the 299 registers behind the
+       port and may swap cells to SLVT; the hold that this took from the
+       FIFO's count (-1.9 ps, top-signoff-08) comes back by a buffer in
+       front of each such register with little hold and much setup. At
+       sign-off of top-final-13 the port's worst path has +25.0 ps at SS;
+       the margin comes from the ECO, not from the placement before it, as
+       the review asked.
+     - closed at sign-off: top-cts-10, top-cts-11, top-grt-09, top-grt-10,
+       top-eco-05, top-signoff-04, top-signoff-05, top-eco-13
    * - T4
      - The ECO's shift session repaired hold on paths that carry no data in
        shift, among them ``flush_ready``.
@@ -245,8 +252,12 @@ cases. The T rows give the state at the runs that they name.
        is 46.5 to 64.3 ps at FF and 97.3 to 117.2 ps at SS, below 60 ps at
        FF in six groups; hold at the bank inputs still passes at sign-off.
        The tree was tuned on placement parasitics, and the routed bank
-       feeds come later. Not fixed.
-     - open: top-cts-13, lead-probe-01
+       feeds come later. The ECO now retunes each bank's driver and delay
+       buffer on the routed extraction (top-eco-12: 57.2 to 65.3 ps at FF,
+       group 0 still short), and takes group 0's north buffer and east
+       driver as measured in place on that routed top (top-eco-13): 60.4 to
+       65.3 ps at FF and 113.9 to 131.6 ps at SS.
+     - closed: top-cts-13, lead-probe-01, lead-probe-03, lead-probe-04
    * - T7
      - Flat timing into the tiles was worse than the top's sign-off on the
        tile's views (hold -4.7 ps, setup -7.7 ps).
@@ -265,11 +276,15 @@ cases. The T rows give the state at the runs that they name.
        derates the hold window at FF needs buffers that cost 2.2 times as
        much at SS. The flat check also counts the budgets from a later
        reference register (every register's mean, 19.8 ps later at SS).
-       The fix lies in the tree (the tiles' registers at the reference's
-       arrival) or in the tile (hold on its fragment inputs' short
-       branches); neither was run.
-     - open; top-grt-07, own-flat-routed-05, fragwin-probe-01,
-       runs/own_checks_timing_ir.rst
+       The window depends on how much slower the chain's buffers are at SS
+       than at FF: 2.3 times with the derates for LVT and RVT, 1.8 for
+       SLVT. The ECO now swaps each fragment valid chain to SLVT after its
+       hold repair, adds one SLVT buffer in group 2 and takes out hold
+       buffers where the chain kept more hold than setup (flatvt-probe-01,
+       flatplan-probe-01). Flat timing passes in every mode at SS and FF
+       (top-final-13: +1.6 ps of setup into the tiles, +5.9 ps of hold).
+     - closed (thin): top-grt-07, own-flat-routed-05, fragwin-probe-01,
+       own-flat-routed-07, runs/own_checks_timing_ir.rst
    * - T8
      - Each top ECO round routed every net again, 2.5 h.
      - medium

@@ -137,9 +137,9 @@ mean clock.
      - FF
    * - ``core_clk``, mean arrival at the top's registers (sign-off's clocks
        check)
-     - 576.8 ps (top-signoff-07)
-     - 457.7 ps (top-signoff-07)
-     - 389.2 ps (top-signoff-07)
+     - 577.0 ps (top-signoff-09)
+     - 457.9 ps (top-signoff-09)
+     - 389.5 ps (top-signoff-09)
    * - ``core_clk``, tile registers behind the tile's clock pin (tile's
        routed views)
      - 218.0 ps, 195.4 to 240.6 ps (top-cts-04)
@@ -151,19 +151,21 @@ mean clock.
      - 205.2 ps (tile-signoff-06)
      - 159.3 ps (tile-signoff-06)
    * - ``fabric_clk``, mean arrival at the top's port registers
-     - 60.6 ps (top-signoff-07)
-     - 43.8 ps (top-signoff-07)
-     - 34.3 ps (top-signoff-07)
+     - 60.6 ps (top-signoff-09)
+     - 43.8 ps (top-signoff-09)
+     - 34.3 ps (top-signoff-09)
    * - banks ahead of their tile's registers
-     - 97.3 to 117.3 ps (lead-probe-02)
+     - 113.9 to 131.6 ps (lead-probe-04)
      - not recorded
-     - 46.5 to 64.4 ps (lead-probe-02)
+     - 60.4 to 65.3 ps (lead-probe-04)
 
 The bank lead was tuned after the clock tree on placement parasitics, to 62.1
-to 71.5 ps at FF and 109.0 to 127.6 ps at SS (top-cts-13). On the routed top,
-with sign-off's parasitics (lead-probe-02 on top-final-11), six of the eight
-groups lead by less than the 60 ps that the range asks at FF. Every lead is
-under 136 ps, and hold at the bank inputs passes at sign-off.
+to 71.5 ps at FF and 109.0 to 127.6 ps at SS (top-cts-13). Routed, six of the
+eight groups then led by less than 60 ps at FF (46.5 ps at worst,
+lead-probe-02), so the top's ECO retunes each bank's clock driver on the
+routed extraction. On the final top (top-final-13, its own extraction, which
+gives sign-off's parasitics) every bank leads by 60.4 to 65.3 ps at FF and at
+most 131.6 ps at SS, and hold at the bank inputs passes at sign-off.
 
 Resets
 ======
@@ -244,8 +246,9 @@ drivers and loads must be no weaker and no larger.
 In function the setup paths to ``scan_out`` are false, because a chain carries
 data only while it shifts. Sign-off also holds every register on a port path
 to within 5% of the period (45.5 ps at SS) of the mean arrival. In the
-*latest recorded* run every port register stood within 35.2 ps of it at SS,
-31.6 ps at TT and 37.1 ps at FF (top-signoff-07).
+*latest recorded* run with these figures read out every port register stood
+within 35.2 ps of it at SS, 31.6 ps at TT and 37.1 ps at FF (top-signoff-07);
+top-signoff-09 passes the same check, and its figures were not read out.
 
 The tile's own budgets, which the top meets at each tile instance, are derived
 in the specification (section Tile port budgets).
@@ -336,7 +339,7 @@ power:
    * - top, power of the virus workload at TT
      - 233.8 mW in all, each tile at 13.77 mW
      -
-     - top-signoff-07
+     - top-signoff-09
    * - tile alone, power of the virus workload at TT
      - 13.77 mW in the virus window
      -
@@ -344,7 +347,7 @@ power:
    * - top, worst drop
      - 9.46 mV (1.35%)
      - 7.74 mV (1.11%)
-     - top-signoff-07
+     - top-signoff-09
    * - tile alone, worst drop
      - 1.38 mV (0.20%)
      - 1.67 mV (0.24%)
@@ -380,14 +383,13 @@ power:
      - 13.55 (the worst of all instances)
      - 9.54
    * - ``group[6].u_tile``
-     - 13.36
+     - 13.35
      - 9.66
    * - ``group[7].u_tile``
      - 11.71
      - 9.70
 
-All eight from top-signoff-06 with tile-signoff-06 (``make ir-report``; top-signoff-07 gives the
-same drop); the
+All eight from top-signoff-09 with tile-signoff-06 (``make ir-report``); the
 smallest margin to 21 mV is 7.45 mV.
 
 Tile pin order
@@ -528,11 +530,10 @@ are estimates:
 Not checked
 ===========
 
-- The top is signed off (top-signoff-07), but flat timing
-  (own-flat-routed-06) misses setup at SS by 27.7 ps on paths from the
-  fragment valid ports into the tiles, and the banks' lead at FF lies under
-  60 ps in six groups. The release's single ``make signoff`` from a clean
-  checkout has not been run.
+- The top is signed off (top-signoff-09), and flat timing passes in every
+  mode at SS and FF (own-flat-routed-07), with thin margins: +1.6 ps of setup
+  into group 2's tile from ``frag2_valid`` and +3.2 ps of hold. The release's
+  single ``make signoff`` from a clean checkout has not been completed.
 - The views that ``make handoff`` adds for the top (its Liberty at three
   corners and its abstract) and the mode constraints have not been read back
   by a timer, a router or a chip-level check. The top's Liberty was not

@@ -449,7 +449,8 @@ inputs binds, so that each bank's clock leads its tile's registers by 60 to
 80 ps at FF (design review R8). The range is stated at FF only. The lead is
 made of buffer delay, which is slower at SS, so the same tree leads by about
 110 ps there. In top-cts-13 the banks lead by 62.1 to 71.5 ps at FF and by
-109.0 to 127.6 ps at SS. At SS the request and read-data paths must meet setup
+109.0 to 127.6 ps at SS; on the routed top after its ECO, by 60.4 to 65.3 ps
+at FF and 113.9 to 131.6 ps at SS (lead-probe-04). At SS the request and read-data paths must meet setup
 with the lead as built, and their budgets are derived under Timing budgets.
 
 Resets alone and together
@@ -619,11 +620,18 @@ read-data path.
    :header-rows: 1
 
    * - corner
-     - lead of each bank over its tile's registers (top-cts-13)
+     - lead after the tree, placement parasitics (top-cts-13)
+     - lead on the routed top after its ECO (lead-probe-04, top-final-13)
    * - FF
      - 62.1 to 71.5 ps
+     - 60.4 to 65.3 ps
    * - SS
      - 109.0 to 127.6 ps
+     - 113.9 to 131.6 ps
+
+The routed bank feeds came later than placement's estimate (46.5 to 64.4 ps
+at FF before the ECO, lead-probe-02), so the top's ECO retunes each bank's
+clock driver on the routed extraction (``flow/oitc_top/eco_func.tcl``).
 
 On the top routed on this tree (top-route-04), flat timing gives the paths out
 of the tiles +11.9 ps of hold at FF (own-flat-routed-02).

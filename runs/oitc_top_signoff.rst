@@ -319,3 +319,43 @@ into the tiles from the fragment valid ports (own-flat-routed-06), ``flush_ready
 setup margin against the 20 ps that the review asks, and six groups' banks lead their tile's
 registers by less than 60 ps at FF on the routed top (lead-probe-02). Each has a row of its own in
 ``signoff/pending``, which sign-off reads as the project's own.
+
+Eighth and ninth whole runs: the ECO's bank lead, SLVT chains and flush margin (top-signoff-08, -09)
+----------------------------------------------------------------------------------------------------
+
+``signoff run signoff/oitc_top.toml --out build/signoff/oitc_top -j 8`` on top-final-12 (top-eco-12,
+flow of this session before its last two changes) ended ``SIGNOFF FAIL oitc_top``: 28 checks passed,
+slack failed on one endpoint and record on the setup figure, which had moved from +2.6 ps to +25.3 ps.
+Hold at FF was -1.9 ps on ``flush_ready`` to ``u_flush.u_fifo.count[4]`` in func, shift and mbist, the
+register that setup repair with SLVT had made faster to reach. The ECO then gained step 6 and group
+0's bank masters (the routing record), and top-eco-13 was signed off with ``--record -j 10`` on
+top-final-13 (flow of commit ``0fc3c17``), which writes the figures to ``runs/signoff.csv``:
+
+============ ================================== ==================================================
+check        top-signoff-08 (top-final-12)      top-signoff-09 (top-final-13)
+============ ================================== ==================================================
+slack        setup +25.3 ps at SS; hold -1.9 ps setup +24.8 ps at SS (``u_flush.output_valid`` to
+             at FF (``flush_ready`` to          ``flush_valid``; ``flush_ready`` to
+             ``count[4]``)                      ``flush_data[138]`` +25.0 ps), +124.6 ps at TT,
+                                                +171.6 ps at FF, +3.0 ns in shift; hold +3.2 ps at
+                                                FF (group 0's ``chain_data_out[7]`` to
+                                                ``flush_data[7]``), +14.4 ps at TT, +19.7 ps at SS
+clocks       passed                             passed; mean arrival 577.0 ps at SS, 457.9 ps at
+                                                TT, 389.5 ps at FF
+routing      no marker, no short                no marker, no short
+lvs          no short                           no short
+drc          no marker in the judged rules on   no marker in the judged rules on 242 of 1,210
+             242 of 1,210 windows               windows; 261,790 markers in the 17 rules that
+                                                stock blocks break too are not judged
+ir           VDD 1.35%, VSS 1.11%               VDD 1.35% (9.46 mV), VSS 1.11% (7.74 mV)
+============ ================================== ==================================================
+
+``make ir-report`` on top-signoff-09: every tile instance at most 13.55 mV (group 5, VDD) at 1.25
+times the virus power, 7.45 mV inside 21 mV, as before.
+
+top-signoff-09 ended ``SIGNOFF PASS oitc_top``: 29 checks passed, and record was not compared since
+the run wrote its 17 figures to ``runs/signoff.csv`` (setup 0.024788 ns, hold 0.003227 ns, power
+233.82 mW, cell area 5,482.4 um2, wire 713,440 um). Every other check of top-signoff-07 passed again,
+mutants among them (28 of 30 and 20 of 20). ``signoff/pending`` now holds no row: flat timing passes
+(own-flat-routed-07), ``flush_ready`` has +25.0 ps, and every bank leads by 60.4 to 65.3 ps at FF
+(lead-probe-04).

@@ -314,7 +314,8 @@ path gains them. The design review asks 20 ps on ``flush_ready`` (T3), which cov
 setup repair now keeps that margin on the registers behind ``flush_ready`` and may use SLVT there.
 
 Flat timing of the top with those chains passed in every mode at SS and FF (own-flat-final-13, on
-top-final-13's own netlist and extraction): setup +0.8 ps at SS (``flush_ready`` to
+top-final-13's own netlist and extraction, and own-flat-routed-07 on top-signoff-09's outputs, with the
+same figures): setup +0.8 ps at SS (``flush_ready`` to
 ``flush_data[138]``, one of the registers that the ECO's step 6 gave a hold buffer) and +1.6 ps into
 the tiles (``frag2_valid`` into group 2's skid registers, the group whose tile clock comes late);
 hold +3.2 ps at FF, +5.9 ps into the tiles, +43.2 ps out of them. The margins are thin: group 2's

@@ -19,16 +19,16 @@ oitc_top,bench_cycles,3072
 oitc_top,bench_fragments_per_cycle,8
 oitc_top,bench_virus_end_ns,3110.1
 oitc_top,bench_virus_start_ns,315.9
-oitc_top,cell_area_um2,5482.01
+oitc_top,cell_area_um2,5482.36
 oitc_top,core_area_um2,112868
 oitc_top,die_area_um2,115670
 oitc_top,excepted_endpoints,504
 oitc_top,exceptions,8
-oitc_top,hold_slack_ns,0.005043
+oitc_top,hold_slack_ns,0.003227
 oitc_top,max_delays_ns,10.909
 oitc_top,period_ns,0.909
-oitc_top,power_mw,233.808
-oitc_top,setup_slack_ns,0.002648
+oitc_top,power_mw,233.816
+oitc_top,setup_slack_ns,0.024788
 oitc_top,synth_cells,29291
 oitc_top,timed_endpoints,75028
-oitc_top,wire_length_um,714273
+oitc_top,wire_length_um,713443

@@ -28,16 +28,16 @@ specification fixes at RTL freeze (57.024 x 78.840 um, 1.38:1), with its
 clock tree balanced through its clock gates and M5 straps against the drop
 under the virus load, gives `SIGNOFF PASS oitc_tile` (tile-signoff-06, on the
 flow of commit `d4e117c`). The top on that tile (die 1203.390 x 96.120 um,
-control region 80 um) gives `SIGNOFF PASS oitc_top` (top-signoff-07, on
-top-final-11 from the flow of commit `d4562ce`): setup +3.1 ps at SS on
-`flush_ready`, hold +5.0 ps at FF, no router marker, no LVS short and no DRC
-marker on the windows that the deck ran. The design is not released. Flat
-timing across the hierarchy misses setup at SS by 27.7 ps into the tiles from
-the fragment valid ports, `flush_ready` has 3.1 ps of the 20 ps margin that
-the review asks, and the banks' lead at FF on the routed top is under the
-specification's 60 ps in six groups; each stands in `signoff/pending` as the
-project's own row. Both levels were built in the working build folder over
-several sessions, not by one `make signoff` from a clean checkout. The RTL is
+control region 80 um) gives `SIGNOFF PASS oitc_top` (top-signoff-09, on
+top-final-13 from the flow of commit `0fc3c17`): setup +24.8 ps at SS
+(`flush_ready`'s worst path +25.0 ps), hold +3.2 ps at FF, no router marker,
+no LVS short and no DRC marker on the windows that the deck ran. Flat timing
+across the hierarchy passes in every mode at SS and FF (setup +0.8 ps, hold
++3.2 ps, own-flat-routed-07), and every bank leads its tile's registers by
+60.4 to 65.3 ps at FF. The design is not released: both levels were built in
+the working build folder over several sessions; a single `make signoff` from a
+clean checkout was started (release-build-01) and reproduced the tile and the
+top up to its global route before it was stopped. The RTL is
 frozen at commit `8d51460`.
 
 ## Targets and results
@@ -46,10 +46,12 @@ Figures of the current flow come from the runs of commit `8bdcf04` and later
 named in the table (the tile's routed and signed-off figures from the flow of
 commit `d4e117c`, the top's tree on that tile in top-cts-13 from the flow
 of commit `dccdb2f`, top-grt-11 from the flow of commit `0935b6f`, and the
-top's ECO, final database and sign-off (top-eco-11, top-final-11,
-top-signoff-06 and -07), its flat timing (own-flat-routed-06), scan shift
-(own-scan-top-11), IR report and the bank lead probe (lead-probe-02) from the
-flow of commit `d4562ce`, on top-route-08 of the flow of commit `6146098`);
+top's ECO, final database and sign-off (top-eco-13, top-final-13,
+top-signoff-09), its flat timing (own-flat-routed-07), scan shift
+(own-scan-top-13), IR report and the bank lead probe (lead-probe-04) from the
+flow of commit `0fc3c17`, on top-route-08 of the flow of commit `6146098`;
+where a figure was not read out again, top-final-11 and top-signoff-07 of
+the flow of commit `d4562ce`, named in the row);
 the others from the whole sign-off runs of the earlier flow (top-signoff-03
 on commit `b0cce56`, tile-signoff-05 on commit `9fea67a`). Each run is a row
 of `runs/runs.csv`, and the recorded sign-off figures are in
@@ -58,25 +60,25 @@ of `runs/runs.csv`, and the recorded sign-off figures are in
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile | 0.909 ns at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +4.2 ps at SS, hold +7.5 ps at FF, both modes, extracted; `SIGNOFF PASS oitc_tile` | tile-signoff-06 |
-| core clock, top | the same, and 2.5 ns on the fabric clock | setup +3.1 ps at SS (worst `flush_ready` to `flush_pixel[11]`), hold +5.0 ps at FF, every mode, extracted, on the signed-off tile's views; `SIGNOFF PASS oitc_top`; the 20 ps asked on `flush_ready` is not reached (open) | top-signoff-07 |
+| core clock, top | the same, and 2.5 ns on the fabric clock | setup +24.8 ps at SS (worst `flush_valid`; `flush_ready` +25.0 ps, against the 20 ps that the review asks), hold +3.2 ps at FF, every mode, extracted, on the signed-off tile's views; `SIGNOFF PASS oitc_top` | top-signoff-09 |
 | tile clock tree | balanced across its clock gates | branch means within 17.2 ps at SS and 9.9 ps at FF (90.0 and 48.2 ps as built); colour and depth loops launch within 8.3 ps of their capture (about 40 ps late before); 381 hold buffers, 224 behind input ports and 101 on scan paths (3,316 before) | tile-cts-05, tile-grt-09 |
-| banks ahead of the tile registers | 60 to 80 ps at FF, setup at SS with the lead as built | routed: 46.5 to 64.4 ps at FF, under 60 ps in six groups (open), and 97.3 to 117.3 ps at SS, on sign-off's parasitics and the tile's views; 62.1 to 71.5 ps at FF after the tree on placement parasitics | lead-probe-02 on top-final-11; top-cts-13 |
-| throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-07 |
+| banks ahead of the tile registers | 60 to 80 ps at FF, under 136 ps at every corner, setup at SS with the lead as built | routed, after the ECO's retune: 60.4 to 65.3 ps at FF and 113.9 to 131.6 ps at SS, on the final extraction and the tile's views (46.5 to 64.4 ps at FF before the retune); 62.1 to 71.5 ps at FF after the tree on placement parasitics | lead-probe-04 on top-final-13; lead-probe-02; top-cts-13 |
+| throughput | 8 fragments a cycle | 8.0 in each of the virus, repeat, bubbles and mixed runs | top-signoff-09 |
 | tile size | about 22,000 cells | 16,760 synthesized, 19,369 placed in the final layout | tile-signoff-06 |
-| top's own size | about 13,000 cells; corrected to about 29,300 (specification, Cell estimates) | 29,291 synthesized; 34,845 in the final layout | top-signoff-07 |
-| SLVT cells | at most 28% per level | tile 3.1% in its final layout; top 0.0% synthesized | `scripts/slvt_share.py` on tile-eco-04; synthesis of the Cell estimates |
+| top's own size | about 13,000 cells; corrected to about 29,300 (specification, Cell estimates) | 29,291 synthesized; 34,845 in the final layout of top-final-11 | top-signoff-07 |
+| SLVT cells | at most 28% per level | tile 3.1% in its final layout; top 0.2% (54 cells, the ECO's fragment valid chains and setup swaps) in its final layout | `scripts/slvt_share.py` on tile-eco-04 and top-final-13 |
 | tile outline | near 1.4:1 at 58% utilization, at most 4,530 um2 | 57.024 x 78.840 um (4,495.8 um2), 1.38:1, 57.8% at the floorplan with scan flops and taps; 64.3% routed, of which 3.2 points are the clock tree, 2.0 the port buffers and 0.7 the hold buffers | tile-place-11, tile-signoff-06 |
-| top outline | a row of eight groups, channels at most 12 um, at most 116,000 um2 | 1203.390 x 96.120 um (115,670 um2), control region 80 um, channels 8.6 um | top-signoff-07 |
+| top outline | a row of eight groups, channels at most 12 um, at most 116,000 um2 | 1203.390 x 96.120 um (115,670 um2), control region 80 um, channels 8.6 um | top-signoff-09 |
 | reserved M6 | a third of the tile's tracks, no tile wire on them | 438 of 1,232 tracks (35.6%) in three bands; no signal, pin or supply shape on M6 in them in the final tile | `make tile-floorplan-check`; `make check-m6-bands` on tile-signoff-06 |
-| port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; every port register within 45.5 ps of the mean arrival: 35.2 ps at SS, 31.6 ps at TT, 37.1 ps at FF | top-signoff-07 |
+| port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; every port register within 45.5 ps of the mean arrival at SS, TT and FF (sign-off's clocks check; 35.2, 31.6 and 37.1 ps at worst in top-signoff-07, not read out for top-signoff-09) | top-signoff-09 |
 | static IR drop, tile alone | the tile's 0.75% of 0.7 V at 1.25 times the virus power | sign-off 1.67 mV (0.24%) on the routed tile; own map 2.67 mV on VDD and 3.19 mV on VSS with the straps, 8.09 and 9.01 mV without, on the tree database at typical with placement parasitics | tile-signoff-06; tile-ir-after-02, tile-ir-before-02 (`make tile-ir-map`) |
-| static IR drop, top | 3% of 0.7 V at 1.25 times the virus power per rail and tile instance | at the virus window's power: top 1.35% (9.46 mV) on VDD and 1.11% (7.74 mV) on VSS; each tile instance, the top's drop at its pins plus the tile's own, times 1.25: at most 13.55 mV (group 5, VDD), 7.45 mV inside 21 mV | top-signoff-06 and -07, `make ir-report` on top-signoff-06 |
-| power, virus workload | | tile 13.77 mW in the virus window at TT; top 233.8 mW at TT, each tile counted at its 13.77 mW | tile-signoff-06, top-signoff-07 |
-| DRC and LVS | no class of error beyond a stock block's | tile clean; top: no router marker, no LVS short, no DRC marker in the judged rules on the 242 of 1,210 windows that the deck ran | tile-signoff-06, top-signoff-07 |
+| static IR drop, top | 3% of 0.7 V at 1.25 times the virus power per rail and tile instance | at the virus window's power: top 1.35% (9.46 mV) on VDD and 1.11% (7.74 mV) on VSS; each tile instance, the top's drop at its pins plus the tile's own, times 1.25: at most 13.55 mV (group 5, VDD), 7.45 mV inside 21 mV | top-signoff-09, `make ir-report` on top-signoff-09 |
+| power, virus workload | | tile 13.77 mW in the virus window at TT; top 233.8 mW at TT, each tile counted at its 13.77 mW | tile-signoff-06, top-signoff-09 |
+| DRC and LVS | no class of error beyond a stock block's | tile clean; top: no router marker, no LVS short, no DRC marker in the judged rules on the 242 of 1,210 windows that the deck ran | tile-signoff-06, top-signoff-09 |
 | coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | sign-off's coverage check on the bench of commit `a9c8796` |
 | mutants | 85% of 30, 70% of 20 in control | top's bench: 28 of 30 and 20 of 20, 27 and 28 cannot be seen at the ports; tile: 29 of 30 and 20 of 20, 15 cannot be seen at the ports (specification, Verification) | mutants check on commit `a9c8796`'s bench; tile-mutants-01 |
-| scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on its final layout; top: all 37 chains on its final layout | `make scan-shift` on tile-eco-04 and top-final-11 (own-scan-top-11) |
-| flat timing | every mode at SS and FF across the hierarchy | hold passes in every mode (+5.2 ps at FF, +6.5 ps into the tiles); setup -27.7 ps at SS in func and mbist, every miss into a tile from a fragment valid port (open) | own-flat-routed-06 |
+| scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on its final layout; top: all 37 chains on its final layout | `make scan-shift` on tile-eco-04 and top-final-13 (own-scan-top-13) |
+| flat timing | every mode at SS and FF across the hierarchy | passes in every mode: setup +0.8 ps at SS (`flush_ready`), +1.6 ps into the tiles (`frag2_valid`); hold +3.2 ps at FF, +5.9 ps into the tiles (-27.7 ps of setup before the ECO's SLVT chains) | own-flat-routed-07 |
 
 The tile's drop maps before and after the straps are
 `doc/images/oitc_tile_ir_before_vdd.png`, `oitc_tile_ir_before_vss.png`,
@@ -98,19 +100,32 @@ Closed:
   shift, reserved-track check and committed pin order under sign-off's
   rebuilt check;
 - the top's sign-off on the tile's views: `SIGNOFF PASS oitc_top`
-  (top-signoff-07, top-final-11). Setup and hold pass in every mode at SS,
+  (top-signoff-09, top-final-13). Setup and hold pass in every mode at SS,
   TT and FF; `flush_ready`'s class, which had a hold buffer of the ECO on its
   shared read enable (-33.1 ps in top-signoff-04), passes since the ECO's
   hold repair leaves that port's fanout cone alone except the nets into
-  single registers (commit `e63355b`);
+  single registers (commit `e63355b`), and has +25.0 ps of setup at SS since
+  the ECO's setup repair keeps 20 ps more on the port's registers and may use
+  SLVT, with a hold buffer in front of each such register that has little
+  hold and much setup (commit `0fc3c17`; -1.9 ps of hold without those
+  buffers, top-signoff-08);
+- flat timing across the hierarchy in every mode at SS and FF
+  (own-flat-routed-07): the fragment valid ports' buffer chains are SLVT,
+  whose SS to FF ratio fits the window between hold at FF and setup at SS
+  that the tiles' late clock leaves, with one buffer more in group 2 and
+  hold buffers fewer in groups 0, 3, 6 and 7. The margins are thin (+1.6 ps
+  of setup into group 2's tile, +3.2 ps of hold);
+- the banks' lead after routing: the ECO retunes each bank's clock driver
+  on the routed extraction, and every bank leads by 60.4 to 65.3 ps at FF and
+  at most 131.6 ps at SS (lead-probe-04);
 - the chain bus nets that crossed a tile off the reserved bands: the ECO's
   route gives every net whose global-route guide crosses a tile's
   obstruction, and every net that it routes again with a whole tile between
   its channel pins, a guide in the nearest band (13 nets); the route ended
   with no marker after nine passes (top-eco-11), and sign-off finds no short;
 - the clock-pin slew: the ECO judges a changed clock leaf at 50 ps at SS, the
-  margin that its own new route took (42.9 ps at worst at sign-off, 61.2 ps
-  before);
+  margin that its own new route took (42.9 ps at worst in top-signoff-07,
+  61.2 ps before; sign-off's clocks check passes on top-final-13);
 - every port register within 45.5 ps of the mean clock arrival at SS, TT and
   FF (group 6's reset synchronizer among them);
 - the incremental ECO route at the top: the changed nets, their cells' other
@@ -119,9 +134,9 @@ Closed:
   again, every other net keeps its wires (2,995 and 40,758 nets), in 1 h 06
   min against 2 h 54 min for every net (top-eco-11);
 - the top's scan shift through all 37 chains and the IR report per tile
-  instance on the final top (at least 7.45 mV inside 21 mV);
-- `make handoff` on the final databases of both levels, run in the working
-  build folder, not yet from a clean checkout;
+  instance on the final top (own-scan-top-13; IR below);
+- `make handoff` on the final databases of both levels (top-final-13), run in
+  the working build folder, not yet from a clean checkout;
 - the project's own scan shift simulation, four-state reset simulation,
   reserved-track check, floorplan and scan check (with the narrowed windows),
   flat timing script, IR report and the tile's own drop map, each seen to
@@ -129,23 +144,20 @@ Closed:
 - the integration notes (`doc/integration.rst`), whose changing figures name
   their runs.
 
-Open, each listed in `signoff/pending` as the project's own row:
-- flat timing (own-flat-routed-06): setup at SS into the tiles (-27.7 ps)
-  from the fragment valid ports. The tiles' registers are clocked about 34 ps
-  after the ports' reference register, on clock branches that share only the
-  root buffer, so with the 5% derates the hold buffers that FF needs on
-  these ports cost more setup at SS than the window holds; no repair at the
-  top can close it. The fix lies in the top's tree (the tiles' registers at
-  the reference's arrival) or in the tile (hold on its fragment inputs'
-  short branches), and was not run. Hold passes flat in every mode;
-- `flush_ready`'s margin: +3.1 ps at SS at sign-off against the 20 ps that
-  the review asks;
-- the banks' lead after routing: 46.5 to 64.4 ps at FF, under the 60 ps of
-  the specification in six groups, since the tree was tuned on placement
-  parasitics (hold at the bank inputs passes);
-- the ECO's repairs time the nets that they change without wire parasitics;
-- one `make signoff` from a clean checkout and an empty build folder, which
-  takes longer than a working session on this machine, and release 1.0.
+Open:
+- the ECO's repairs time the nets that they change without wire parasitics
+  (EST-0027), which is why each class above was judged again after routing;
+- one `make signoff` from a clean checkout and an empty build folder, and
+  release 1.0. The clean build of commit `4d783a5` (release-build-01)
+  reproduced the tile (the same final netlist and views) and the top through
+  its global route, and was stopped in the top's detailed route when the
+  kernel ran out of memory beside this session's ECO route. The whole
+  build takes longer than the six hours within which a session lands on this
+  machine (tile 1 h 50 min beside other runs, the top to its global route
+  20 min, its detailed route about 3 h, the ECO about 1 h 15 min, the two
+  sign-offs about 1 h 20 min).
+
+`signoff/pending` holds no project row.
 
 ## Use
 
