@@ -245,10 +245,10 @@ drivers and loads must be no weaker and no larger.
 
 In function the setup paths to ``scan_out`` are false, because a chain carries
 data only while it shifts. Sign-off also holds every register on a port path
-to within 5% of the period (45.5 ps at SS) of the mean arrival. In the
-*latest recorded* run with these figures read out every port register stood
-within 35.2 ps of it at SS, 31.6 ps at TT and 37.1 ps at FF (top-signoff-07);
-top-signoff-09 passes the same check, and its figures were not read out.
+to within 5% of the period (45.5 ps at SS) of the mean arrival. In
+top-signoff-09 every port register of the functional mode stood within
+37.0 ps of it at SS, 33.0 ps at TT and 37.3 ps at FF (the last group 6's
+reset synchronizer); in the shift mode, whose bound is 500 ps, within 54.3 ps.
 
 The tile's own budgets, which the top meets at each tile instance, are derived
 in the specification (section Tile port budgets).

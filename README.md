@@ -9,15 +9,15 @@ hardened once and placed eight times in the top, `oitc_top`, between the
 sixteen 256x256 SRAM banks that hold the records. Eight fragments are
 accepted a cycle.
 
-![routed top level](doc/images/oitc_top_west_final11.png)
+![routed top level](doc/images/oitc_top_west_final13.png)
 
-The west end of the final top (top-final-11, after its ECO): the control
+The west end of the final top (top-final-13, after its ECO): the control
 region, then group 0 and group 1, each a bank (blue-grey), the tile with its
 own placed cells (orange) and a second bank, with the top's cells in green,
 its M6 wires in blue and its M7 wires in magenta. Each group's chain bus
 crosses its tile in the three reserved M6 bands. The picture is drawn by
 `scripts/layout_image.py` from the top's final database and the tile's;
-`doc/images/oitc_top_group2_final11.png` is group 2 of the same database,
+`doc/images/oitc_top_group2_final11.png` is group 2 of top-final-11,
 `doc/images/oitc_top_group2_final10.png` group 2 of the database before, where
 one chain bus net (`chain_east[209]`) leaves the bands in M7 steps, and
 `doc/images/oitc_top_west_route06.png` the routed top before its ECO
@@ -70,7 +70,7 @@ of `runs/runs.csv`, and the recorded sign-off figures are in
 | tile outline | near 1.4:1 at 58% utilization, at most 4,530 um2 | 57.024 x 78.840 um (4,495.8 um2), 1.38:1, 57.8% at the floorplan with scan flops and taps; 64.3% routed, of which 3.2 points are the clock tree, 2.0 the port buffers and 0.7 the hold buffers | tile-place-11, tile-signoff-06 |
 | top outline | a row of eight groups, channels at most 12 um, at most 116,000 um2 | 1203.390 x 96.120 um (115,670 um2), control region 80 um, channels 8.6 um | top-signoff-09 |
 | reserved M6 | a third of the tile's tracks, no tile wire on them | 438 of 1,232 tracks (35.6%) in three bands; no signal, pin or supply shape on M6 in them in the final tile | `make tile-floorplan-check`; `make check-m6-bands` on tile-signoff-06 |
-| port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; every port register within 45.5 ps of the mean arrival at SS, TT and FF (sign-off's clocks check; 35.2, 31.6 and 37.1 ps at worst in top-signoff-07, not read out for top-signoff-09) | top-signoff-09 |
+| port budgets | 410 ps fragment, 455 ps flush, 1.0 ns AHB | in the SDC; every port register within 45.5 ps of the mean arrival at SS, TT and FF (sign-off's clocks check: 37.0, 33.0 and 37.3 ps at worst in the functional mode, the last group 6's reset synchronizer at FF) | top-signoff-09 |
 | static IR drop, tile alone | the tile's 0.75% of 0.7 V at 1.25 times the virus power | sign-off 1.67 mV (0.24%) on the routed tile; own map 2.67 mV on VDD and 3.19 mV on VSS with the straps, 8.09 and 9.01 mV without, on the tree database at typical with placement parasitics | tile-signoff-06; tile-ir-after-02, tile-ir-before-02 (`make tile-ir-map`) |
 | static IR drop, top | 3% of 0.7 V at 1.25 times the virus power per rail and tile instance | at the virus window's power: top 1.35% (9.46 mV) on VDD and 1.11% (7.74 mV) on VSS; each tile instance, the top's drop at its pins plus the tile's own, times 1.25: at most 13.55 mV (group 5, VDD), 7.45 mV inside 21 mV | top-signoff-09, `make ir-report` on top-signoff-09 |
 | power, virus workload | | tile 13.77 mW in the virus window at TT; top 233.8 mW at TT, each tile counted at its 13.77 mW | tile-signoff-06, top-signoff-09 |
@@ -124,10 +124,12 @@ Closed:
   its channel pins, a guide in the nearest band (13 nets); the route ended
   with no marker after nine passes (top-eco-11), and sign-off finds no short;
 - the clock-pin slew: the ECO judges a changed clock leaf at 50 ps at SS, the
-  margin that its own new route took (42.9 ps at worst in top-signoff-07,
-  61.2 ps before; sign-off's clocks check passes on top-final-13);
+  margin that its own new route took (43.5 ps at worst at TT against 60 ps
+  in top-signoff-09, `u_flush.count[7]`; 42.9 ps in top-signoff-07, 61.2 ps
+  before);
 - every port register within 45.5 ps of the mean clock arrival at SS, TT and
-  FF (group 6's reset synchronizer among them);
+  FF (37.0, 33.0 and 37.3 ps at worst in top-signoff-09, group 6's reset
+  synchronizer the last);
 - the incremental ECO route at the top: the changed nets, their cells' other
   nets, the kept nets whose segment ends on a global-routing cell boundary,
   the nets of the route's own markers and the tile crossings are routed
