@@ -12,10 +12,10 @@ checked against them, and any change at the top reads them again.
 The ports and registers are described in the interface document, and the
 function, clocking and floorplan in the specification.
 
-Figures marked *latest recorded* below come from the run records. They
-predate the tile's outline at RTL freeze (about 56.3 x 78.8 um), and every
-one of them will be measured again when both levels are built on that
-outline. Each names the run that recorded it.
+Figures below come from the run records, and each names the run that
+recorded it. Unless a run says otherwise, they are of the tile on its outline
+at RTL freeze (57.024 x 78.840 um) and of the top built on that tile
+(top-final-13).
 
 Hand-off views
 ==============
@@ -259,10 +259,11 @@ Supply, bumps and reserved tracks
 Supply enters only from a bump array of 16 um pads at a 50 um pitch in both
 directions, centred on the die, with ``VDD`` and ``VSS`` alternating along
 rows and columns. Under each pad the block's M9 straps of the pad's net are
-the supply pins of its abstract, two straps to a pad. The *latest recorded*
-array is 23 columns by 2 rows, 23 pads of each net, on the die of 1157.76 x
-96.12 um (top-place-05). The die's width, and so the number of columns,
-follows the tile's width.
+the supply pins of its abstract, two straps to a pad. The array is 24
+columns by 2 rows, 24 pads of each net, on the die of 1203.390 x 96.120 um
+(sign-off's IR check in top-signoff-09 reads 432 source points a net, nine
+along each strap). The die's width, and so the number of columns, follows the
+tile's width.
 
 The top's grid carries the supply down to every load:
 
@@ -474,19 +475,19 @@ has only an inverted output, so a chain of odd length inverts.
    * - ``scan_in`` and ``scan_out`` bit
      - chain
      - clock
-     - flops, *latest recorded*
+     - flops
    * - ``4t + c`` (0 to 31)
      - chain ``c`` of tile ``t``, pins under that tile
      - ``core_clk``
-     - 813, 813, 813 and 811 for ``c`` = 0 to 3 (tile-rebuild-01)
+     - 813, 813, 813 and 811 for ``c`` = 0 to 3 (own-scan-top-13)
    * - 32 to 35
      - the top's core chains, pins under the control region
      - ``core_clk``
-     - 1,933, 1,933, 1,933 and 1,932 (top-eco-04)
+     - 1,933, 1,933, 1,933 and 1,932 (own-scan-top-13)
    * - 36
      - the top's fabric chain
      - ``fabric_clk``
-     - 44 (top-eco-04)
+     - 44 (own-scan-top-13)
 
 ``make scan-shift`` shifts a pattern through every chain of a database and
 takes each chain's length and inversion from its netlist.

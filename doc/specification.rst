@@ -985,7 +985,8 @@ and repeaters. The large differences are these:
 * Scan does not change the count, because the scan stage replaces each flop by
   its scan twin one for one after synthesis. The port buffers, the clock tree,
   hold buffers and repair also come after synthesis, and the final layout holds
-  33,845 of the top's cells without fill, taps and decap (top-eco-04).
+  33,845 of the top's cells without fill, taps and decap (top-eco-04, on the
+  tile before its reshape).
 
 The tile is smaller than its estimate, at 12,700 to 16,800 cells after
 synthesis depending on the ABC script, of which 3,250 are scan flops. Its
@@ -998,7 +999,12 @@ RTL freeze
 The RTL of both levels is frozen at commit ``8d51460``, the RTL that the
 routed tile and the routed top were built from. A later change to it needs a
 reason from a report, a review or a failing test, and the run record that
-gives the reason names it. The outlines below are fixed with the RTL.
+gives the reason names it. The RTL freeze fixes each level's outline as a
+goal on its die area in the specification's limits: the tile at most 4,530
+um2 (58% utilization of the frozen RTL's cells with scan flops, near 1.4:1),
+the top at most 116,000 um2. The tile was then reshaped to 57.024 x 78.840 um
+and the top built on it at 1203.390 x 96.120 um (Floorplan, above). The table
+gives the figures of the layouts at the time of freeze, before that reshape.
 
 .. list-table::
    :header-rows: 1
