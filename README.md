@@ -150,10 +150,11 @@ Open:
 - the ECO's repairs time the nets that they change without wire parasitics
   (EST-0027), which is why each class above was judged again after routing.
   Reading the extraction over a placement estimate keeps every kept net's
-  figures and estimates the changed ones (eco-parasitics-probe-03: the same
-  bounded hold repair then took 134 buffers instead of 4, and 17.5 ps of
-  setup); it is not in the flow, since it changes every repair and needs an
-  ECO round, route and sign-off of its own;
+  figures and estimates the changed ones; it stops the clock step's sink
+  buffer (EST-0104), and from the step after it the functional session ran
+  through with 60 hold buffers instead of 427 (eco-parasitics-probe-06). It
+  is not in the flow, since it changes every repair and needs an ECO round,
+  route and sign-off of its own;
 - one `make signoff` from a clean checkout and an empty build folder, and
   release 1.0. The clean build of commit `4d783a5` (release-build-01)
   reproduced the tile (the same final netlist and views) and the top through
