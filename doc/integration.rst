@@ -85,6 +85,19 @@ corner. Nothing in that folder is committed.
      - TT view, 10% derate
      - ``oitc_tile_fast.lib``
 
+Release 1.0's views come from its own build (release-build-02, a clean
+``make signoff`` of the released flow, then ``make handoff``). The tile in it
+is the same layout as the tile whose figures this document gives. The top is
+a sibling of top-final-13: its placement came out 0.2 um of wire different
+at the same inputs, and its ECO and route followed. Where its figures differ
+from those below, the release's are: ``core_clk`` at the top's registers
+576.6, 457.4 and 388.9 ps at SS, TT and FF; ``fabric_clk`` 60.6, 43.8 and
+34.3 ps; the banks 60.3 to 66.0 ps ahead of their tile's registers at FF and
+114.6 to 131.8 ps at SS (lead-probe-05); setup +23.7 ps at SS and hold +4.5
+ps at FF (top-release-01); every tile instance at most 13.55 mV at 1.25
+times the virus power (own-ir-release-01), as below. The run record Release
+1.0 compares every figure.
+
 Sign-off times every mode at all three corners with 5% derates on cells and
 nets. Setup binds at the slow corner and hold at the fast one. The banks' one
 view gets 10% on its delays and on its setup and hold checks (see
@@ -533,8 +546,10 @@ Not checked
 
 - The top is signed off (top-signoff-09), and flat timing passes in every
   mode at SS and FF (own-flat-routed-07), with thin margins: +1.6 ps of setup
-  into group 2's tile from ``frag2_valid`` and +3.2 ps of hold. The release's
-  single ``make signoff`` from a clean checkout has not been completed.
+  into group 2's tile from ``frag2_valid`` and +3.2 ps of hold. Release 1.0's
+  single ``make signoff`` from a clean checkout passed at both levels with
+  every project check (release-build-02), flat timing among them (setup
+  +2.1 ps at SS, hold +4.1 ps at FF, own-flat-release-01).
 - The views that ``make handoff`` adds for the top (its Liberty at three
   corners and its abstract) and the mode constraints have not been read back
   by a timer, a router or a chip-level check. The top's Liberty was not

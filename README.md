@@ -23,22 +23,35 @@ one chain bus net (`chain_east[209]`) leaves the bands in M7 steps, and
 `doc/images/oitc_top_west_route06.png` the routed top before its ECO
 (top-route-06).
 
-Both levels pass sign-off. The tile, reshaped to the outline that the
-specification fixes at RTL freeze (57.024 x 78.840 um, 1.38:1), with its
-clock tree balanced through its clock gates and M5 straps against the drop
-under the virus load, gives `SIGNOFF PASS oitc_tile` (tile-signoff-06, on the
-flow of commit `d4e117c`). The top on that tile (die 1203.390 x 96.120 um,
-control region 80 um) gives `SIGNOFF PASS oitc_top` (top-signoff-09, on
-top-final-13 from the flow of commit `0fc3c17`): setup +24.8 ps at SS
-(`flush_ready`'s worst path +25.0 ps), hold +3.2 ps at FF, no router marker,
-no LVS short and no DRC marker on the windows that the deck ran. Flat timing
-across the hierarchy passes in every mode at SS and FF (setup +0.8 ps, hold
-+3.2 ps, own-flat-routed-07), and every bank leads its tile's registers by
-60.4 to 65.3 ps at FF. The design is not released: both levels were built in
-the working build folder over several sessions; a single `make signoff` from a
-clean checkout was started (release-build-01) and reproduced the tile and the
-top up to its global route before it was stopped. The RTL is
-frozen at commit `8d51460`.
+This is release 1.0, tagged `v1.0`. One `make signoff` from a clean checkout
+with an empty build folder (release-build-02, on commit `d57b6e0`, whose flow
+and constraints the tagged commit keeps unchanged) built both levels and gave
+`SIGNOFF PASS oitc_tile` and `SIGNOFF PASS oitc_top`, and every project check
+passed on that build: scan shift through every chain of both levels, the
+four-state reset simulation, the reserved M6 check, flat timing in every mode
+at SS and FF (setup +2.1 ps, hold +4.1 ps) and the IR report (every tile
+instance within 21 mV, 7.45 mV inside it at worst). `signoff run --release`
+then passed at both levels with nothing open (tile-release-01,
+top-release-01). The release's figures are compared with the working build's,
+figure by figure, in `runs/release.rst`: the tile is the same layout, and the
+top, whose placement came out 0.2 um of wire different at the same inputs and
+thread count, is a sibling of top-final-13 with setup +23.7 ps at SS, hold
++4.5 ps at FF and the banks 60.3 to 66.0 ps ahead of their tile's registers at
+FF. The RTL is frozen at commit `8d51460`.
+
+The tile, reshaped to the outline that the specification fixes at RTL freeze
+(57.024 x 78.840 um, 1.38:1), with its clock tree balanced through its clock
+gates and M5 straps against the drop under the virus load, gives `SIGNOFF
+PASS oitc_tile` (tile-signoff-06, on the flow of commit `d4e117c`). The top
+on that tile (die 1203.390 x 96.120 um, control region 80 um) gives `SIGNOFF
+PASS oitc_top` (top-signoff-09, on top-final-13 from the flow of commit
+`0fc3c17`): setup +24.8 ps at SS (`flush_ready`'s worst path +25.0 ps), hold
++3.2 ps at FF, no router marker, no LVS short and no DRC marker on the
+windows that the deck ran. Flat timing across the hierarchy passes in every
+mode at SS and FF (setup +0.8 ps, hold +3.2 ps, own-flat-routed-07), and
+every bank leads its tile's registers by 60.4 to 65.3 ps at FF. The table
+below gives these working-build figures; the release build's are in
+`runs/release.rst` and in the table after it.
 
 ## Targets and results
 
@@ -79,6 +92,22 @@ of `runs/runs.csv`, and the recorded sign-off figures are in
 | mutants | 85% of 30, 70% of 20 in control | top's bench: 28 of 30 and 20 of 20, 27 and 28 cannot be seen at the ports; tile: 29 of 30 and 20 of 20, 15 cannot be seen at the ports (specification, Verification) | mutants check on commit `a9c8796`'s bench; tile-mutants-01 |
 | scan chains | every chain shifts | tile: 4 chains (813, 813, 813, 811 flops) on its final layout; top: all 37 chains on its final layout | `make scan-shift` on tile-eco-04 and top-final-13 (own-scan-top-13) |
 | flat timing | every mode at SS and FF across the hierarchy | passes in every mode: setup +0.8 ps at SS (`flush_ready`), +1.6 ps into the tiles (`frag2_valid`); hold +3.2 ps at FF, +5.9 ps into the tiles (-27.7 ps of setup before the ECO's SLVT chains) | own-flat-routed-07 |
+
+Release 1.0's own figures, from the release build of commit `d57b6e0`
+(release-build-02) and its runs; `runs/release.rst` sets each beside the
+working build's:
+
+| target | release 1.0 | run |
+|---|---|---|
+| sign-off, tile | `SIGNOFF PASS oitc_tile` with `--release`, 29 checks passed; setup +4.2 ps at SS, hold +7.5 ps at FF (the same layout as tile-signoff-06) | tile-release-01 |
+| sign-off, top | `SIGNOFF PASS oitc_top` with `--release`, 30 checks passed; setup +23.7 ps at SS (`flush_valid`; `flush_ready` +29.9 ps), hold +4.5 ps at FF; no router marker, no LVS short, no judged DRC marker on 242 of 1,210 windows | top-release-01 |
+| port registers, clock-pin slew | within 35.3, 32.5 and 35.6 ps of the mean arrival at SS, TT and FF (45.5 ps allowed); 45.6 ps at TT (60 ps allowed) | top-release-01 |
+| banks ahead of the tile registers | 60.3 to 66.0 ps at FF, 114.6 to 131.8 ps at SS | lead-probe-05 |
+| static IR drop, power | top 1.35% on VDD and 1.11% on VSS; 233.8 mW at TT in the virus window | top-release-01 |
+| top's size | 34,826 cells in the final layout, 62 SLVT (0.2%) | top-release-01, `scripts/slvt_share.py` |
+| flat timing | passes in every mode at SS and FF: setup +2.1 ps at SS (+2.1 ps into the tiles), hold +4.1 ps at FF (+4.7 ps into the tiles) | own-flat-release-01 |
+| IR drop per tile instance | at most 13.55 mV (group 5, VDD) at 1.25 times the virus power, 7.45 mV inside 21 mV | own-ir-release-01 |
+| scan shift, reset, reserved M6 | 4 chains of the tile and 37 of the top shift; the four-state reset simulation passes; no shape in the tile's reserved M6 bands | own-scan-release-01, own-reset-release-01, own-m6-release-01 |
 
 The tile's drop maps before and after the straps are
 `doc/images/oitc_tile_ir_before_vdd.png`, `oitc_tile_ir_before_vss.png`,
@@ -137,14 +166,20 @@ Closed:
   min against 2 h 54 min for every net (top-eco-11);
 - the top's scan shift through all 37 chains and the IR report per tile
   instance on the final top (own-scan-top-13; IR below);
-- `make handoff` on the final databases of both levels (top-final-13), run in
-  the working build folder, not yet from a clean checkout;
+- `make handoff` on the final databases of both levels, in the working build
+  folder (top-final-13) and in the release build after its `make signoff`
+  (handoff-release-01);
 - the project's own scan shift simulation, four-state reset simulation,
   reserved-track check, floorplan and scan check (with the narrowed windows),
   flat timing script, IR report and the tile's own drop map, each seen to
   fail on a bad input;
 - the integration notes (`doc/integration.rst`), whose changing figures name
-  their runs.
+  their runs;
+- release 1.0 (tag `v1.0`): one `make signoff` from a clean checkout with an
+  empty build folder on commit `d57b6e0` (release-build-02) passed at both
+  levels with every project check, and `signoff run --release` passed at
+  both levels with nothing open (tile-release-01, top-release-01);
+  `make handoff` built every view from that build (handoff-release-01).
 
 Open:
 - the ECO's repairs time the nets that they change without wire parasitics
@@ -155,15 +190,10 @@ Open:
   through with 60 hold buffers instead of 427 (eco-parasitics-probe-06). It
   is not in the flow, since it changes every repair and needs an ECO round,
   route and sign-off of its own;
-- one `make signoff` from a clean checkout and an empty build folder, and
-  release 1.0. The clean build of commit `4d783a5` (release-build-01)
-  reproduced the tile (the same final netlist and views) and the top through
-  its global route, and was stopped in the top's detailed route when the
-  kernel ran out of memory beside this session's ECO route. The whole
-  build takes longer than the six hours within which a session lands on this
-  machine (tile 1 h 50 min beside other runs, the top to its global route
-  20 min, its detailed route about 3 h, the ECO about 1 h 15 min, the two
-  sign-offs about 1 h 20 min).
+- the top's placement stage does not repeat exactly: at the same inputs and
+  thread count the release build's placement came out 0.2 um of wire from
+  the working build's, so a rebuild of the top gives a sibling of the
+  released layout, not a copy (`runs/release.rst`); the cause was not found.
 
 `signoff/pending` holds no project row.
 
