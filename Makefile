@@ -53,21 +53,11 @@ function:
 	signoff run signoff/oitc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_top
 	signoff run signoff/oitc_tile.toml --only lock,design,bench --out build/signoff_function_tile
 
-# every check at every level, on what the flow has built so far
-# Every step runs even after a failure, and the target fails if any step did.
-signoff: tile-views tile-gds top-gds
-	@failed=""; \
-	signoff run signoff/oitc_tile.toml --out build/signoff/oitc_tile -j 4 || failed="$$failed signoff_tile"; \
-	signoff run signoff/oitc_top.toml --out build/signoff/oitc_top -j 4 || failed="$$failed signoff_top"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(TILE_BUILD)/13_final.odb || failed="$$failed scan_shift_tile"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(TOP_BUILD)/13_final.odb SCAN_TILE=$(TILE_BUILD)/13_final.odb \
-	  || failed="$$failed scan_shift_top"; \
-	$(MAKE) --no-print-directory reset-four-state || failed="$$failed reset_four_state"; \
-	$(MAKE) --no-print-directory check-m6-bands || failed="$$failed m6_bands"; \
-	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat_timing"; \
-	$(MAKE) --no-print-directory ir-report || failed="$$failed ir_report"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+# every check at every level, on what the flow has built so far: the tile's sign-off and the own checks
+# that read the tile or the RTL run beside the top's flow, the top's scan shift beside its sign-off
+# (scripts/signoff_all.sh). Every step runs even after a failure, and the target fails if any step did.
+signoff: tile-views tile-gds
+	MAKE="$(MAKE)" bash scripts/signoff_all.sh
 
 # continuous integration: each step runs, and the summary line counts them
 ci:
@@ -85,13 +75,17 @@ ci-top-synth: tile-views-placed
 SCAN_DB ?= $(TILE_BUILD)/7_stitch.odb
 SCAN_TILE ?=
 
-.PHONY: scan-shift reset-four-state
+.PHONY: scan-shift reset-four-state tile-layers3
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_DB) $(if $(SCAN_TILE),--tile $(SCAN_TILE))
 
 reset-four-state:
 	bash scripts/reset_four_state.sh build/own_checks/reset_four_state
+
+# the tile built with LAYERS = 3, which the sign-off bench cannot hold: its record words
+tile-layers3:
+	bash scripts/tile_layers3.sh build/own_checks/tile_layers3
 
 # the project's own checks on sign-off's outputs: flat timing, the tile's reserved M6 bands and IR drop per tile instance
 .PHONY: flat-timing flat-netlists check-m6-bands ir-report

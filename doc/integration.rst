@@ -202,8 +202,9 @@ the reset synchronizers resets synchronously.
        accesses get ERROR until it ends.
    * - ``hresetn``
      - 4 ``hclk`` cycles and 4 ``clk`` cycles
-     - ``ahb_hreadyout`` stays low for up to two ``hclk`` cycles, and the
-       first transfer is then served.
+     - ``ahb_hreadyout`` is high while ``hresetn`` is asserted, low for up to
+       two ``hclk`` cycles after the release, and the first transfer is then
+       served.
 
 At power-up both resets must stay asserted until both clocks run, and then for
 their minimum lengths. No order is required between the two releases, and

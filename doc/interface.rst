@@ -276,18 +276,17 @@ Resets
        offered in the first cycle after the release is accepted after the
        clear.
    * - ``hresetn``
-     - ``ahb_hreadyout`` and ``ahb_hresp`` are low while the reset is
-       asserted and for up to two ``hclk`` cycles after its release, so that
-       no transfer is taken while the slave is in reset. An address phase
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` low (OKAY) while the
+       reset is asserted, as AHB-Lite asks of a slave in reset. After the
+       release ``ahb_hreadyout`` is low for up to two ``hclk`` cycles, so that
+       no transfer is taken while the slave leaves reset. An address phase
        presented in the first cycle after the release is held by those wait
        states and then served. A write in flight is performed completely or
        not at all. The records, the registers, a running command and the
        flush port are unaffected.
 
-Note that AHB-Lite asks a slave to drive HREADYOUT high during reset. This
-block holds it low instead, so that it never takes a transfer while its logic
-is in reset. A system whose interconnect returns the selected slave's
-HREADYOUT as HREADY sees wait states until the slave leaves reset.
+Note that ``ahb_hreadyout`` follows the ``hresetn`` port through one gate while
+the reset is asserted, and comes from the slave's registers at all other times.
 
 At power-up both resets must stay asserted until both clocks run, and then
 for their minimum lengths, which are given in the specification. The fabric

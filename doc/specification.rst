@@ -67,8 +67,9 @@ two-flop synchronizer and the reset synchronizer stand behind the wrappers
 ``oitc_sram``, ``oitc_clock_gate``, ``oitc_sync`` and ``oitc_reset_sync``.
 
 The sizing parameter is ``LAYERS``, planned at 4 and accepted from 3 to 4. The
-bank word is fixed at 256 bits, so ``LAYERS`` changes only the logic. The
-design is built and signed off at ``LAYERS = 4``.
+bank word is fixed at 256 bits, so ``LAYERS`` changes only the logic; with
+``LAYERS = 3`` layer 3 of every record is an empty layer. The design is built
+and signed off at ``LAYERS = 4``.
 
 Record
 ======

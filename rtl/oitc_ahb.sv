@@ -1,5 +1,6 @@
 module oitc_ahb (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        rst_n,
   input  logic        core_rst_n,
   input  logic        core_ready,
@@ -161,8 +162,9 @@ module oitc_ahb (
     end
   end
 
-  // no transfer is taken while the slave is in reset, including the two cycles of its release
-  assign hreadyout = ready_q & rst_n;
+  // HREADYOUT is high while the hresetn port is asserted, as AHB-Lite asks of a slave in reset, and
+  // low from the release until the synchronized reset rises, so that no transfer is taken then
+  assign hreadyout = (ready_q & rst_n) | ~hresetn;
   assign hresp     = error_q & rst_n;
 
 endmodule

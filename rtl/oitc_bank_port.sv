@@ -27,6 +27,8 @@ module oitc_bank_port #(
   output logic [255:0]            read_data
 );
 
+  localparam logic [255:0] EMPTY_RECORD = {4{32'h0000_0000, 32'h7F80_0000}};
+
   logic                    write_slot;
   logic                    read_pending;
   logic [LAYERS-1:0][31:0] depth;
@@ -63,8 +65,9 @@ module oitc_bank_port #(
   assign depth = buffer_full ? buffer_depth : write_depth;
   assign colour = buffer_full ? buffer_colour : write_colour;
 
+  // a slot above LAYERS holds an empty layer, as in a cleared record
   always_comb begin
-    word = 256'd0;
+    word = EMPTY_RECORD;
     for (int layer = 0; layer < LAYERS; layer++) begin
       word[64*layer +: 32] = depth[layer];
       word[64*layer+32 +: 32] = colour[layer];

@@ -185,6 +185,7 @@ module oitc_top (
   // register access across the clocks
   oitc_ahb u_ahb (
     .hclk           (hclk),
+    .hresetn        (hresetn),
     .rst_n          (fabric_rst_n),
     .core_rst_n     (core_rst_n),
     .core_ready     (core_ready),

@@ -30,6 +30,7 @@ step model_tests make --no-print-directory model-test
 step function_top signoff run signoff/oitc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
 step function_tile signoff run signoff/oitc_tile.toml --only lock,design,bench --out build/ci/function_tile
 step reset_four_state make --no-print-directory reset-four-state
+step tile_layers3 make --no-print-directory tile-layers3
 step tile_flow make --no-print-directory ci-flow
 step scan_shift_tile make --no-print-directory scan-shift
 step early_tile signoff run signoff/oitc_tile.toml --early build/oitc_tile/7_stitch.odb --out build/ci/early_tile

@@ -128,10 +128,11 @@ if {!$shift} {
   set_false_path -hold -from [get_ports {rst_n hresetn}]
 }
 
-# Where test_mode is free, the resets also reach the reset gating of the ready
-# and valid outputs through the bypass, which only the tester uses.
+# Where test_mode is free, rst_n also reaches the reset gating of the ready and
+# valid outputs through the bypass, which only the tester uses. hresetn's paths
+# to the AHB outputs stay timed: it drives ahb_hreadyout high while asserted.
 if {"test_mode" ni $oitc_held} {
-  set_false_path -from [get_ports {rst_n hresetn}] -to [all_outputs]
+  set_false_path -from [get_ports rst_n] -to [all_outputs]
 }
 
 # static controls

@@ -435,7 +435,6 @@ module oitc_tb;
 
   // reset behaviour at the ports
   int core_reset_edges = 0;
-  int fabric_reset_edges = 0;
   bit fabric_reset_reported = 1'b0;
 
   always @(negedge rst_n) begin
@@ -464,15 +463,14 @@ module oitc_tb;
     end
   end
 
+  // AHB-Lite (Reset): a slave drives HREADYOUT high, with an OKAY response, while HRESETn is asserted
   always @(posedge hclk) begin
     if (!hresetn) begin
-      fabric_reset_edges++;
-      if (fabric_reset_edges > 2 && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) && !fabric_reset_reported) begin
-        error($sformatf("AHB slave takes a transfer while hresetn is low (hreadyout %b hresp %b)", ahb_hreadyout, ahb_hresp));
+      if ((ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) && !fabric_reset_reported) begin
+        error($sformatf("hreadyout %b hresp %b while hresetn is low, expected 1 and 0", ahb_hreadyout, ahb_hresp));
         fabric_reset_reported = 1'b1;
       end
     end else begin
-      fabric_reset_edges = 0;
       fabric_reset_reported = 1'b0;
     end
   end
