@@ -125,9 +125,9 @@ Clocks
      - 8 ps, 75 ps
      - 10 ns
 
-The two clocks are asynchronous. The fabric clock may run slower than 400 MHz
-but never faster than the core clock, and its frequency may change only while
-``hresetn`` is asserted. The core clock drives a balanced trunk from the south
+The two clocks are asynchronous. The fabric clock runs at 400 MHz at most,
+the frequency that the constraints time; it may run slower, and its frequency
+may change only while ``hresetn`` is asserted. The core clock drives a balanced trunk from the south
 edge to a tap under each tile, and the block's Liberty carries the latency of
 its own tree, so the chip's clock tree ends at the block's clock pins.
 
@@ -198,8 +198,10 @@ the reset synchronizers resets synchronously.
    * - ``rst_n``
      - 20 ``clk`` cycles and 5 ``hclk`` cycles
      - The automatic clear of all banks runs (about 300 core cycles), or BIST
-       when ``mbist_en`` is high. Every ``fragN_ready`` stays low and AHB
-       accesses get ERROR until it ends.
+       when ``mbist_en`` is high. Every ``fragN_ready`` stays low until it
+       ends. AHB accesses get ERROR until the automatic clear ends, or until
+       BIST's March test starts; during BIST commands are refused with ERROR
+       and other accesses are served.
    * - ``hresetn``
      - 4 ``hclk`` cycles and 4 ``clk`` cycles
      - ``ahb_hreadyout`` is high while ``hresetn`` is asserted, low for up to

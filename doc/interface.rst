@@ -139,8 +139,10 @@ A record moves on a rising ``clk`` edge at which ``flush_valid`` and
 ``flush_ready`` are both high. FLUSH offers all 4096 records in pixel order,
 tile 0 pixel 0 first, with ``flush_last`` high on pixel 4095. Behind each read
 the engine writes an empty record, so after a FLUSH every record is empty.
-``flush_valid`` is low while ``rst_n`` is asserted, and the output FIFO is
-emptied by ``rst_n``.
+``flush_valid`` stays high, and ``flush_data``, ``flush_pixel`` and
+``flush_last`` unchanged, until the record moves; only ``rst_n`` takes it
+away. ``flush_valid`` is low while ``rst_n`` is asserted, and the output FIFO
+is emptied by ``rst_n``.
 
 AHB timing
 ----------
@@ -188,13 +190,14 @@ word at a word-aligned offset in ``ahb_haddr[11:0]``.
      - ``COMMAND``
      - write (reads 0)
      - 0
-     - bit 0 CLEAR, bit 1 FLUSH
+     - bit 0 CLEAR, bit 1 FLUSH; bits 31:2 are ignored
    * - 0x008
      - ``STATUS``
      - read
      - see fields
-     - bit 0 clear running (the automatic clear too), bit 1 flush running,
-       bit 2 BIST running, bit 3 BIST done, bit 4 BIST failed
+     - bit 0 clear running (a CLEAR, and the clear that ends BIST), bit 1
+       flush running, bit 2 BIST running, bit 3 BIST done, bit 4 BIST failed;
+       bits 31:5 read 0
    * - 0x00C
      - ``THRESHOLD``
      - read, write
@@ -241,12 +244,17 @@ Where requests meet
      - the read is served first; a read of the same pixel as that write takes
        its record by forwarding, so it never sees the old record
    * - a fragment against the automatic clear, BIST, CLEAR or FLUSH
-     - the fragment waits with ready low; fragments accepted before the command
-       took the banks are in the banks when it starts
+     - the fragment waits with ready low
+   * - a CLEAR written while fragments stream
+     - at most the last two fragments accepted on a port before its
+       ``fragN_ready`` fell are applied after the CLEAR and are in the banks
+       afterwards; every earlier one is applied before it; no fragment is lost
+       or applied twice
    * - a FLUSH written while fragments stream
-     - every fragment accepted before the tiles stop issuing is in the flushed
-       records; one that is still in a tile's skid buffer is applied after the
-       FLUSH and is in the banks afterwards; no fragment is lost or applied twice
+     - at most the last two fragments accepted on a port before its
+       ``fragN_ready`` fell are applied after the FLUSH and are in the banks
+       afterwards; every earlier one is applied before it and is in the flushed
+       records; no fragment is lost or applied twice
    * - a command against a running command, the automatic clear or BIST
      - refused with ERROR, no effect on the running one
    * - a THRESHOLD write against fragments in flight
@@ -272,7 +280,10 @@ Resets
        access in flight ends with ERROR unless its response had already
        arrived. No access issued before the release is performed after it.
        After the release the automatic clear runs (about 300 cycles) with
-       every ready low, and accesses get ERROR until it ends. A fragment
+       every ready low, and accesses get ERROR until it ends. With
+       ``mbist_en`` high BIST runs instead: accesses get ERROR until its
+       March test starts, and then commands are refused with ERROR and other
+       accesses are served. A fragment
        offered in the first cycle after the release is accepted after the
        clear.
    * - ``hresetn``

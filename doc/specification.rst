@@ -517,8 +517,8 @@ while ``hresetn`` is asserted. The handshake model covers 2 to 12 core edges
 per fabric edge (down to about 92 MHz). The testbench runs register traffic at
 100 and 40 MHz, starts each clock late at power-up with both resets held, stops
 either clock through both resets, and pulses ``rst_n`` around the release of
-``hresetn`` with a 40 MHz fabric clock. A fabric clock faster than the core
-clock is not supported.
+``hresetn`` with a 40 MHz fabric clock. 400 MHz is the fastest fabric clock:
+it is the frequency that the constraints time.
 
 .. list-table::
    :header-rows: 1
