@@ -123,14 +123,17 @@ set_input_delay {*}$reset_core -max $budget [get_ports rst_n]
 set_input_delay {*}$reset_core -min 0 [get_ports rst_n]
 set_input_delay {*}$reset_fabric -max $budget [get_ports hresetn]
 set_input_delay {*}$reset_fabric -min 0 [get_ports hresetn]
+# hresetn also drives ahb_hreadyout high through one gate while it is asserted.
+# That path is bounded like the port's clocked paths, by one fabric period less
+# the output budget, counted from the clock's edge, with no hold check.
 if {!$shift} {
   set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n hresetn}] -to [all_registers]
+  set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
   set_false_path -hold -from [get_ports {rst_n hresetn}]
 }
 
 # Where test_mode is free, rst_n also reaches the reset gating of the ready and
-# valid outputs through the bypass, which only the tester uses. hresetn's paths
-# to the AHB outputs stay timed: it drives ahb_hreadyout high while asserted.
+# valid outputs through the bypass, which only the tester uses.
 if {"test_mode" ni $oitc_held} {
   set_false_path -from [get_ports rst_n] -to [all_outputs]
 }
