@@ -85,8 +85,10 @@ corner. Nothing in that folder is committed.
      - TT view, 10% derate
      - ``oitc_tile_fast.lib``
 
-Release 1.0's views come from its own build (release-build-02, a clean
-``make signoff`` of the released flow, then ``make handoff``). The tile in it
+Release 1.0's views come from its own build (release-build-02, a ``make
+signoff`` in a clean clone begun on commit ``4d783a5`` and resumed on the
+released flow's commit ``d57b6e0`` in the same folder, then ``make
+handoff``). The tile in it
 is the same layout as the tile whose figures this document gives. The top is
 a sibling of top-final-13: its placement came out 0.2 um of wire different
 at the same inputs, and its ECO and route followed. Where its figures differ
@@ -550,8 +552,9 @@ Not checked
 - The top is signed off (top-signoff-09), and flat timing passes in every
   mode at SS and FF (own-flat-routed-07), with thin margins: +1.6 ps of setup
   into group 2's tile from ``frag2_valid`` and +3.2 ps of hold. Release 1.0's
-  single ``make signoff`` from a clean checkout passed at both levels with
-  every project check (release-build-02), flat timing among them (setup
+  ``make signoff``, resumed across two commits in one build folder and so
+  not the single clean run that the sign-off criterion asks for, passed at
+  both levels with every project check (release-build-02), flat timing among them (setup
   +2.1 ps at SS, hold +4.1 ps at FF, own-flat-release-01).
 - The views that ``make handoff`` adds for the top (its Liberty at three
   corners and its abstract) and the mode constraints have not been read back

@@ -1,10 +1,19 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is the commit tagged ``v1.0``. Its build was made once from a clean checkout with an
-empty build folder, and both levels were then judged with ``signoff run --release``. This record
-says what ran, compares its figures with those of the working build that the README's table of
-targets gives, and lists what was not checked.
+For each release this record says what ran, compares its figures with those of the build before it,
+and lists what was not checked.
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit tagged ``v1.0``. Its build was one ``make signoff`` in a clean clone with an
+empty build folder, begun on commit ``4d783a5`` and, after the top's detailed route was killed for
+memory, resumed on commit ``d57b6e0`` in the same folder, where make kept the stages whose inputs the
+two commits share. It is therefore not the single ``make signoff`` from a clean checkout of one commit
+that the sign-off criterion asks for, and is listed as a miss of that criterion. Both levels were then
+judged with ``signoff run --release``. This part says what ran, compares its figures with those of the
+working build of the time, and lists what was not checked.
 
 The tag ``v1.0`` is on the commit that adds this record. Between ``d57b6e0``, the commit that was
 built, and the tagged commit, ``git diff --stat`` lists only the README, the text documents under
@@ -12,7 +21,7 @@ built, and the tagged commit, ``git diff --stat`` lists only the README, the tex
 constraint, RTL, bench, sign-off configuration or committed view that a build or sign-off reads.
 
 The build
----------
+~~~~~~~~~
 
 ``make signoff`` ran in a fresh clone of the repository, outside the working checkout, with its own
 empty build folder (release-build-01, commit ``4d783a5``, started at 00:37 UTC on 2026-12-26). It built
@@ -22,8 +31,8 @@ commit ``d57b6e0``, whose changes since ``4d783a5`` are the ECO's script and set
 and ``make signoff`` was started again in the same folder (release-build-02, 05:41 UTC). Each stage of
 the flow is stamped with the content of its inputs (scripts, constraints, settings), so make kept
 the stages whose inputs the two commits share, the tile's and the top's up to its global route, and
-ran the top's detailed route, its ECO and every later stage on ``d57b6e0``. The flow's results are
-therefore those of a clean build of ``d57b6e0``.
+ran the top's detailed route, its ECO and every later stage on ``d57b6e0``. The kept stages had the
+same inputs on both commits; a clean build of ``d57b6e0`` alone was not run.
 
 ================================ ============================== ===================================
 stage                            release-build-01 (``4d783a5``)  release-build-02 (``d57b6e0``)
@@ -40,7 +49,7 @@ own checks                                                       10:51 to 11:14
 ================================ ============================== ===================================
 
 Against the working build
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile of the release build is the working build's: the same final netlist, extraction (but for
 the date line), abstract, Liberty at the three corners and pin order, and a GDS that KLayout's layout
@@ -112,7 +121,7 @@ Sign-off's record check held every recorded figure of both levels within its bou
 period for a slack, 2% of the value otherwise) in the release runs below.
 
 The release runs
-----------------
+~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` was run at both levels on the release build, each with a folder of its
 own. The clone of the release build lies outside the project's parent folder, where sign-off's
@@ -129,7 +138,7 @@ release build's folder; its ``lock`` check compared both locked files.
   frozen, antenna, rebuilt, faults. Nothing is open: ``signoff/pending`` is empty.
 
 The build's own checks
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ended with ``signoff: every level and every own check passed`` at 11:14 UTC, 5 h 33
 min after its second start:

@@ -23,11 +23,15 @@ one chain bus net (`chain_east[209]`) leaves the bands in M7 steps, and
 `doc/images/oitc_top_west_route06.png` the routed top before its ECO
 (top-route-06).
 
-This is release 1.0, tagged `v1.0`. One `make signoff` from a clean checkout
-with an empty build folder (release-build-02, on commit `d57b6e0`, whose flow
-and constraints the tagged commit keeps unchanged) built both levels and gave
-`SIGNOFF PASS oitc_tile` and `SIGNOFF PASS oitc_top`, and every project check
-passed on that build: scan shift through every chain of both levels, the
+This is release 1.0, tagged `v1.0`. Its build was one `make signoff` in a
+clean clone with an empty build folder, begun on commit `4d783a5` and, after
+the top's detailed route was killed for memory, resumed on commit `d57b6e0`
+(whose flow and constraints the tagged commit keeps unchanged) in the same
+folder, where make kept the tile and the top up to its global route
+(release-build-01 and -02). That is not the single `make signoff` from a
+clean checkout of one commit that the sign-off criterion asks for, and is
+listed as a miss of it. The build gave `SIGNOFF PASS oitc_tile` and
+`SIGNOFF PASS oitc_top`, and every project check passed on it: scan shift through every chain of both levels, the
 four-state reset simulation, the reserved M6 check, flat timing in every mode
 at SS and FF (setup +2.1 ps, hold +4.1 ps) and the IR report (every tile
 instance within 21 mV, 7.45 mV inside it at worst). `signoff run --release`
@@ -175,13 +179,16 @@ Closed:
   fail on a bad input;
 - the integration notes (`doc/integration.rst`), whose changing figures name
   their runs;
-- release 1.0 (tag `v1.0`): one `make signoff` from a clean checkout with an
-  empty build folder on commit `d57b6e0` (release-build-02) passed at both
-  levels with every project check, and `signoff run --release` passed at
-  both levels with nothing open (tile-release-01, top-release-01);
-  `make handoff` built every view from that build (handoff-release-01).
+- release 1.0 (tag `v1.0`): `make signoff` in a clean clone passed at both
+  levels with every project check (release-build-02), and `signoff run
+  --release` passed at both levels with nothing open (tile-release-01,
+  top-release-01); `make handoff` built every view from that build
+  (handoff-release-01). The build was resumed across two commits (see Open).
 
 Open:
+- the sign-off criterion's single `make signoff` from a clean checkout: the
+  release 1.0 build was resumed on commit `d57b6e0` in the folder of a build
+  begun on commit `4d783a5` (`runs/release.rst`), which is a miss of it;
 - the ECO's repairs time the nets that they change without wire parasitics
   (EST-0027), which is why each class above was judged again after routing.
   Reading the extraction over a placement estimate keeps every kept net's
