@@ -997,10 +997,13 @@ measured counts of each run are in the run records.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit ``8d51460``, the RTL that the
-routed tile and the routed top were built from. A later change to it needs a
-reason from a report, a review or a failing test, and the run record that
-gives the reason names it. The RTL freeze fixes each level's outline as a
+The RTL of both levels was frozen at commit ``8d51460`` and changed once
+since, at commit ``acc1617``, for two faults found at the ports:
+``ahb_hreadyout`` is high while ``hresetn`` is asserted, and a tile built with
+``LAYERS = 3`` writes layer 3 of its records as an empty layer (the failing
+tests are bench-hreadyout-01 and tile-layers3-01 in the run records). A
+later change needs a reason from a report, a review or a failing test, and
+the run record that gives the reason names it. The RTL freeze fixes each level's outline as a
 goal on its die area in the specification's limits: the tile at most 4,530
 um2 (58% utilization of the frozen RTL's cells with scan flops, near 1.4:1),
 the top at most 116,000 um2. The tile was then reshaped to 57.024 x 78.840 um

@@ -41,7 +41,10 @@ figure by figure, in `runs/release.rst`: the tile is the same layout, and the
 top, whose placement came out 0.2 um of wire different at the same inputs and
 thread count, is a sibling of top-final-13 with setup +23.7 ps at SS, hold
 +4.5 ps at FF and the banks 60.3 to 66.0 ps ahead of their tile's registers at
-FF. The RTL is frozen at commit `8d51460`.
+FF. Release 1.0 was built from the RTL frozen at commit `8d51460`; commit
+`acc1617` repairs two faults of that RTL (`ahb_hreadyout` low while `hresetn`
+is asserted, and layer 3 of a `LAYERS = 3` record written as zeros), so
+release 1.0's layout holds both.
 
 The tile, reshaped to the outline that the specification fixes at RTL freeze
 (57.024 x 78.840 um, 1.38:1), with its clock tree balanced through its clock
@@ -123,7 +126,8 @@ the earlier tile, `doc/images/oitc_top_ir_vdd.png` and `oitc_top_ir_vss.png`.
 Closed:
 - the specification, the interface, the design review table (with the T rows
   of the review of the first full pass) and the formal models document;
-- the RTL of both levels, frozen at commit `8d51460`, with its reference
+- the RTL of both levels, frozen at commit `8d51460` and repaired at commit
+  `acc1617` (`ahb_hreadyout` in reset, `LAYERS = 3` records), with its reference
   model and a testbench that reaches 98.9% of lines and 99.0% of branches and
   catches 28 of 30 mutants;
 - the tile: its outline at 1.38:1 and 57.8%, its bank pins in the facing
