@@ -218,16 +218,17 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, the bench with coverage and mutants, the four-state reset simulation, the tile's flow through the scan stitch with its checks and scan shift, the top's synthesis and the early sign-off of both levels |
+| `make ci` | the test command: lock, model tests, the bench with coverage and mutants, the four-state reset simulation, the tile at `LAYERS = 3` in a bench of its own, the tile's flow through the scan stitch with its checks and scan shift, the top's synthesis and the early sign-off of both levels |
 | `make tile-views` | the tile's flow to its routed views, one target a stage (`tile-synth`, `tile-floorplan`, ... `tile-cts`, `tile-straps`, ... `tile-eco`, `tile-final`, `tile-gds`) |
 | `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-eco-func`, `top-eco-shift`, `top-eco`, `top-final`); the top's ECO repairs in sign-off's functional and shift modes and then routes again only the nets that the repair changed and their neighbours, keeping every other net's wires and guide (`ROUTE_ECO_ALL = 1` routes every signal net again) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC a mode, tile pin order) |
 | `make tile-ir-map` | the tile's own drop maps at the virus power (`TILE_IR_DB`, `TILE_IR_NAME`) |
 | `make bench`, `make function` | the testbench on the RTL, and with coverage and mutants, through sign-off |
 | `make scan-shift`, `make reset-four-state` | the project's scan shift simulation (`SCAN_DB`, `SCAN_TILE`) and four-state reset simulation |
+| `make tile-layers3` | the tile built with `LAYERS = 3` in a bench of its own (`tests/cases/tile_layers3_tb.sv`): the record words that it writes |
 | `make flat-timing`, `make check-m6-bands`, `make ir-report` | flat timing across the hierarchy, the tile's reserved M6 bands and the IR drop per tile instance, on sign-off's outputs |
 | `make model` | the Murphi models of the hazard pipeline and the register handshake (outside CI) |
-| `make signoff` | every sign-off check at both levels on what the flow has built |
+| `make signoff` | both levels' flows to GDS, then every sign-off check at both levels and the project's own checks (`scripts/signoff_all.sh`: the tile's sign-off and checks beside the top's flow; the step logs in `build/signoff_steps`) |
 
 `build/` holds every result and is not part of the repository.
 
