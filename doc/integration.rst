@@ -216,7 +216,8 @@ either reset may later be asserted alone. The effect of each alone is given in
 the specification (section Resets alone and together).
 
 In function and BIST the reset ports are bounded by one core period to every
-register, with no hold check. In shift mode ``test_mode`` bypasses the reset
+register, and ``hresetn`` by one fabric period less the port's 1.0 ns budget
+to ``ahb_hreadyout``, with no hold check. In shift mode ``test_mode`` bypasses the reset
 synchronizers, and the tester drives both resets with the 3 ns shift budget.
 
 Port budgets
@@ -254,7 +255,8 @@ drivers and loads must be no weaker and no larger.
      - 3 ns
    * - ``rst_n``, ``hresetn``
      - their own clock
-     - one core period to every register
+     - one core period to every register; ``hresetn`` to ``ahb_hreadyout``
+       one fabric period less that port's 1.0 ns
      - 3 ns
    * - ``scan_en``, ``test_mode``, ``mbist_en``
      -
