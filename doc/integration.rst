@@ -15,7 +15,8 @@ function, clocking and floorplan in the specification.
 Figures below come from the run records, and each names the run that
 recorded it. Unless a run says otherwise, they are of the tile on its outline
 at RTL freeze (57.024 x 78.840 um) and of the top built on that tile
-(top-final-13).
+(top-final-13), both of the RTL before its repair at commit ``acc1617``. The
+repaired RTL's top is not yet signed off (Hand-off views, below).
 
 Hand-off views
 ==============
@@ -97,8 +98,18 @@ from those below, the release's are: ``core_clk`` at the top's registers
 34.3 ps; the banks 60.3 to 66.0 ps ahead of their tile's registers at FF and
 114.6 to 131.8 ps at SS (lead-probe-05); setup +23.7 ps at SS and hold +4.5
 ps at FF (top-release-01); every tile instance at most 13.55 mV at 1.25
-times the virus power (own-ir-release-01), as below. The run record Release
-1.0 compares every figure.
+times the virus power (own-ir-release-01), as below. The run record Releases
+(section Release 1.0) compares every figure.
+
+Release 1.0 holds the two faults that commit ``acc1617`` repairs
+(``ahb_hreadyout`` low while ``hresetn`` is asserted, and layer 3 of a
+``LAYERS = 3`` record written as zeros; the first is seen at the ports). The
+repaired RTL has no signed-off views yet: its build, release-build-04, gives
+``SIGNOFF PASS oitc_tile`` (tile-signoff-09) and ``SIGNOFF FAIL oitc_top``
+(top-signoff-11: hold at FF -6.5 ps at two inputs of group 0's first bank,
+and the banks' lead 48.5 to 65.6 ps at FF, under 60 ps in groups 0, 1 and
+3, lead-probe-06); its flat timing fails too (own-flat-release-02). The run
+record Releases says what ran.
 
 Sign-off times every mode at all three corners with 5% derates on cells and
 nets. Setup binds at the slow corner and hold at the fast one. The banks' one

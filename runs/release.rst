@@ -1,8 +1,96 @@
 Releases
 ========
 
-For each release this record says what ran, compares its figures with those of the build before it,
-and lists what was not checked.
+For each release, and for the builds that no release holds yet, this record says what ran, compares
+its figures with those of the build before it, and lists what was not checked.
+
+Builds of the repaired RTL
+--------------------------
+
+No release holds the repaired RTL of commit ``acc1617`` yet. Its build, release-build-04, is one
+``make signoff`` on commit ``2991c7d`` resumed in the folder of release-build-03, begun on commit
+``84e94dc`` in an empty build folder. It is therefore not the single ``make signoff`` from a clean
+checkout of one commit that the sign-off criterion asks for, and is listed as a miss of it.
+
+release-build-03
+~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of commit ``84e94dc`` beside the project, whose ``build`` was a link
+to an empty folder, started at 19:22 UTC on 2026-12-26. ``make signoff`` now runs its steps through
+``scripts/signoff_all.sh``: once the tile's flow has ended, the tile's sign-off and the own checks that
+read the tile or the RTL run beside the top's flow.
+
+- The tile's flow ran from synthesis to its views and GDS in 48 minutes at eight threads: 16,760 cells
+  synthesized, a detailed route of 6,367, 1,090, 867, 52, 7, 6, 6 and 0 markers in 20 min, an ECO that
+  resized 2 cells and routed all 19,611 nets again with no marker.
+- Its sign-off (tile-signoff-08) failed only gatesim, 0 of 24: the bench's reset monitor of commit
+  ``acc1617`` judged ``ahb_hresp`` from the first ``hclk`` edge of the power-up reset, where the
+  gate-level runs start the top's registers at random values or all ones and the fabric reset
+  synchronizer clears only at the first edge (``hresp 1`` at 3.087 ns). The tile's scan shift, the
+  reset simulation and the reserved M6 check passed.
+- The top's flow ran from synthesis to its global route (20:10 to 20:24) and into its detailed route,
+  which was stopped at 20:31, seven minutes in, for the bench's fix.
+
+release-build-04
+~~~~~~~~~~~~~~~~
+
+Commit ``2991c7d`` changes only the bench's monitor (and text): ``hreadyout`` judged at every edge of the
+reset, ``hresp`` from the third. The clone was moved to it, and ``make signoff`` was started again in the
+same folder at 20:31. The flow's stages are stamped with the content of their inputs (scripts,
+constraints, settings and RTL, not the bench), so make kept the tile's flow to its views and GDS and the
+top's to its global route, and ran the top's detailed route and every later stage.
+
+- The top's detailed route (top-route-09) ran 40 passes in 1 h 34 min at twelve threads (peak 27.5 GB):
+  25,735, 5,195, 4,052, 956, 617, 338 markers in the first six, 60 from pass 14 to 16, and 19 left
+  after pass 40 (M6 shorts among them); 721,050 um of wire, 559,005 vias.
+- The ECO (top-eco-14): the functional session retuned 14 bank clock drivers on the routed extraction
+  (group 0's two banks, at 70.0 and 71.1 ps of lead at FF, were kept), gave ``clk_north_g0`` and
+  ``clk_bank_g0_1`` the masters of ``ECO_BANK_MASTERS``, repaired setup to +10.3 ps and hold to +4.3 ps
+  in its session, with 696 hold buffers (19 behind ``flush_ready``); the shift session added 3. Its
+  route routed the 1,594 changed nets, 4,022 nets of their cells, 523 split kept nets and the 8 nets of
+  the route's 19 markers again, and cleared its markers in nine passes (13,091, 1,022, 563, 16, 1, 1,
+  1, 1, 0) in 47 min (peak 27.8 GB).
+- Final and GDS (top-final-14): 35,363 cells with 77 SLVT (0.2%); the flow's own report on its
+  constraints (``scan_en`` and ``test_mode`` free) gives -58.9 ps on ``scan_en``'s maximum delay to
+  the flush FIFO, a bound that sign-off's modes, which hold ``scan_en``, do not time.
+- The tile's sign-off (tile-signoff-09, with the bench of ``2991c7d``): ``SIGNOFF PASS oitc_tile``, 29
+  checks passed (lock and record included), setup +8.0 ps at SS, hold +8.1 ps at FF, 13.79 mW, IR
+  1.67 mV. The tile's scan shift, the reset simulation and the reserved M6 check passed again.
+- The top's sign-off (top-signoff-11, -j 8, 28 min): ``SIGNOFF FAIL oitc_top``, 28 checks passed,
+  failed slack and record. Hold at FF is -6.5 ps at two inputs of group 0's first bank
+  (``engine_addr[2]`` to ``addr_in[2]``, ``engine_ce`` to ``ce_in``; 2 of 24,664 endpoints). Setup is
+  +1.3 ps at SS (``scan_in[35]`` to group 1's chain register; ``flush_ready`` +5.3 ps, under the
+  design review's 20 ps). The record check failed on the exceptions figures that the new maximum
+  delay moved (9 exceptions against 8, 13.409 ns of maximum delays against 10.909, 508 excepted
+  endpoints against 504) and on setup (+1.3 ps against +24.8 ps). Routing, DRC (no judged marker), LVS,
+  gate-level simulation (24 of 24), clocks, crossings, equivalence, IR drop (1.35%, 9.47 mV) and power
+  (234.3 mW) passed.
+- The top's scan shift passed through all 37 chains (own-scan-top-release-02).
+- Flat timing (own-flat-release-02) failed: setup -24.8 ps at SS in the functional and BIST modes
+  (``scan_in[35]``; ``flush_ready`` -20.8 ps; -12.4 ps on paths into the tiles) and hold -6.5 ps at
+  FF in every mode (the same bank inputs; +0.6 ps into the tiles). The IR report passed: every tile
+  instance within 21 mV at 1.25 times the virus power, 7.43 mV of margin at worst (group 5, VDD;
+  own-ir-release-02).
+- ``make signoff`` ended at 23:42 with ``signoff: failed: signoff_top flat_timing``.
+
+The west end of the final top, drawn by ``scripts/layout_image.py`` from the build's final databases
+of both levels, is ``doc/images/oitc_top_west_build04.png``.
+
+After the run, ``signoff run signoff/oitc_top.toml --only exceptions --record`` on the same final
+database (record-top-01) wrote the three exceptions figures into ``runs/signoff.csv``; the setup and
+hold figures there are still top-signoff-09's.
+
+Two probes on the final database (outside the repository, with the flow's session and its own
+extraction): the banks lead their tile's registers by 48.5 to 65.6 ps at FF and 101.5 to 130.5 ps at
+SS (lead-probe-06), under the specification's 60 ps at FF for group 0's banks (48.5 and 51.8 ps),
+group 1's first (59.1 ps) and group 3's second (57.8 ps); before the ECO, on the routed extraction,
+group 0's banks led by 70.0 and 71.1 ps. At FF, 2 of the 4,256 bank input pins have negative hold
+slack, 26 under 8 ps, 56 under 16 ps and 120 under 32 ps, the worst of each group on its first bank
+(bankhold-probe-01).
+
+So the repaired RTL's top is not signed off, no release is tagged, and the single clean
+``make signoff`` stays to be run once the bank lead and the bank inputs' hold are set on the routed
+extraction.
 
 Release 1.0
 -----------

@@ -22,10 +22,10 @@ oitc_top,bench_virus_start_ns,315.9
 oitc_top,cell_area_um2,5482.36
 oitc_top,core_area_um2,112868
 oitc_top,die_area_um2,115670
-oitc_top,excepted_endpoints,504
-oitc_top,exceptions,8
+oitc_top,excepted_endpoints,508
+oitc_top,exceptions,9
 oitc_top,hold_slack_ns,0.003227
-oitc_top,max_delays_ns,10.909
+oitc_top,max_delays_ns,13.409
 oitc_top,period_ns,0.909
 oitc_top,power_mw,233.816
 oitc_top,setup_slack_ns,0.024788

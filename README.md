@@ -23,6 +23,35 @@ one chain bus net (`chain_east[209]`) leaves the bands in M7 steps, and
 `doc/images/oitc_top_west_route06.png` the routed top before its ECO
 (top-route-06).
 
+The RTL was repaired at commit `acc1617`: `ahb_hreadyout` is high while
+`hresetn` is asserted, and a tile built with `LAYERS = 3` writes layer 3 of
+its records as an empty layer. The repaired RTL's layout is not yet signed
+off. Its build, release-build-04 (`make signoff` on commit `2991c7d`,
+resumed in the folder of release-build-03, begun on commit `84e94dc`; see
+`runs/release.rst`), gives `SIGNOFF PASS oitc_tile` (tile-signoff-09, setup
++8.0 ps at SS, hold +8.1 ps at FF) and `SIGNOFF FAIL oitc_top`
+(top-signoff-11). The top fails two checks: slack, where hold at FF misses
+by 6.5 ps at two inputs of group 0's first bank (`addr_in[2]` and `ce_in`,
+from the clear engine's registers), and record, whose exceptions figures
+the new maximum delay moved (renewed with `--record` since) and whose setup
+figure, +1.3 ps at SS (`scan_in[35]`; `flush_ready` +5.3 ps, under the
+20 ps that the design review asks), lies below the recorded +24.8 ps. Its
+other 28 checks pass, among them routing, DRC, LVS, IR drop (1.35%), clocks
+and gate-level simulation. Of the project's own checks, flat timing fails
+(setup -24.8 ps at SS on the same port paths, -12.4 ps into the tiles; hold
+-6.5 ps at FF; own-flat-release-02), and scan shift, the reset simulation,
+the reserved M6 check and the IR report pass. On its final database the banks lead their
+tile's registers by 48.5 to 65.6 ps at FF and 101.5 to 130.5 ps at SS
+(lead-probe-06), under the specification's 60 ps at FF in groups 0, 1 and 3.
+Group 0's first bank led by 70.0 ps at FF on the routed database before the
+ECO and by 48.5 ps after it. The ECO gave that bank's upstream clock buffer
+the fixed master of `ECO_BANK_MASTERS` (`clk_north_g0`, BUFx8 to BUFx10,
+chosen on an earlier layout) and repaired hold with the changed nets unwired
+(EST-0027, under Open), which probably explains both misses; it was not
+shown. No release holds the repaired RTL; the west end of this build's final top is
+`doc/images/oitc_top_west_build04.png`. The rest of this section and the
+table below are of the layouts of the RTL before the repair.
+
 This is release 1.0, tagged `v1.0`. Its build was one `make signoff` in a
 clean clone with an empty build folder, begun on commit `4d783a5` and, after
 the top's detailed route was killed for memory, resumed on commit `d57b6e0`
@@ -127,17 +156,23 @@ Closed:
 - the specification, the interface, the design review table (with the T rows
   of the review of the first full pass) and the formal models document;
 - the RTL of both levels, frozen at commit `8d51460` and repaired at commit
-  `acc1617` (`ahb_hreadyout` in reset, `LAYERS = 3` records), with its reference
+  `acc1617` (`ahb_hreadyout` high while `hresetn` is asserted; layer 3 of a
+  `LAYERS = 3` record written as an empty layer), each repair with a test
+  that fails on the RTL before it (bench-hreadyout-01, tile-layers3-01) and
+  the bank port at `LAYERS = 4` proved equal to the one before
+  (equiv-bankport-01); the tile of the repaired RTL signed off in
+  release-build-04 (tile-signoff-09); with its reference
   model and a testbench that reaches 98.9% of lines and 99.0% of branches and
   catches 28 of 30 mutants;
 - the tile: its outline at 1.38:1 and 57.8%, its bank pins in the facing
   macro's order, its clock tree balanced through the clock gates, its straps,
   the read data's earliest arrival that took 1,830 hold buffers out, its
-  route and ECO, and its whole sign-off (tile-signoff-06), with its scan
+  route and ECO, and its whole sign-off (tile-signoff-06; tile-signoff-09 on
+  the repaired RTL), with its scan
   shift, reserved-track check and committed pin order under sign-off's
   rebuilt check;
-- the top's sign-off on the tile's views: `SIGNOFF PASS oitc_top`
-  (top-signoff-09, top-final-13). Setup and hold pass in every mode at SS,
+- the top's sign-off on the tile's views, for the RTL before the repair:
+  `SIGNOFF PASS oitc_top` (top-signoff-09, top-final-13). Setup and hold pass in every mode at SS,
   TT and FF; `flush_ready`'s class, which had a hold buffer of the ECO on its
   shared read enable (-33.1 ps in top-signoff-04), passes since the ECO's
   hold repair leaves that port's fanout cone alone except the nets into
@@ -190,9 +225,21 @@ Closed:
   (handoff-release-01). The build was resumed across two commits (see Open).
 
 Open:
-- the sign-off criterion's single `make signoff` from a clean checkout: the
-  release 1.0 build was resumed on commit `d57b6e0` in the folder of a build
-  begun on commit `4d783a5` (`runs/release.rst`), which is a miss of it;
+- the repaired RTL's top: `SIGNOFF FAIL oitc_top` in release-build-04 on
+  hold at two bank inputs (-6.5 ps at FF) and on the record check, with the
+  banks' lead under the specification's 60 ps at FF in groups 0, 1 and 3
+  and `flush_ready` at +5.3 ps of setup against the review's 20 ps; flat
+  timing fails there (-24.8 ps of setup at SS, -6.5 ps of hold at FF). The
+  bank lead and the bank inputs' hold are to be set on the routed
+  extraction rather than on the ECO's estimates, and `ECO_BANK_MASTERS`,
+  fixed on an earlier layout, is to go; on this build 26 of the 4,256 bank
+  input pins have under 8 ps of hold at FF and 56 under 16 ps
+  (bankhold-probe-01);
+- the sign-off criterion's single `make signoff` from a clean checkout of one
+  commit: release-build-04 resumed release-build-03's folder on a later
+  commit, and the release 1.0 build was resumed on commit `d57b6e0` in the
+  folder of a build begun on commit `4d783a5` (`runs/release.rst`); both are
+  misses of it;
 - the ECO's repairs time the nets that they change without wire parasitics
   (EST-0027), which is why each class above was judged again after routing.
   Reading the extraction over a placement estimate keeps every kept net's
