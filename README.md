@@ -70,10 +70,8 @@ figure by figure, in `runs/release.rst`: the tile is the same layout, and the
 top, whose placement came out 0.2 um of wire different at the same inputs and
 thread count, is a sibling of top-final-13 with setup +23.7 ps at SS, hold
 +4.5 ps at FF and the banks 60.3 to 66.0 ps ahead of their tile's registers at
-FF. Release 1.0 was built from the RTL frozen at commit `8d51460`; commit
-`acc1617` repairs two faults of that RTL (`ahb_hreadyout` low while `hresetn`
-is asserted, and layer 3 of a `LAYERS = 3` record written as zeros), so
-release 1.0's layout holds both.
+FF. Release 1.0 was built from the RTL frozen at commit `8d51460`, so its
+layout holds both faults that commit `acc1617` repairs.
 
 The tile, reshaped to the outline that the specification fixes at RTL freeze
 (57.024 x 78.840 um, 1.38:1), with its clock tree balanced through its clock
