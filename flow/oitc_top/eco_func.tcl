@@ -72,11 +72,13 @@ global_route -start_incremental
 # both corners, and each bank with less than ECO_BANK_LEAD_MARGIN_PS inside the window (at FF between
 # the two figures of ECO_BANK_LEAD_FF_PS, at SS under ECO_BANK_LEAD_MAX_PS, below which the tile's read
 # data holds) gets the plan with the widest margin among: its clock driver swapped for each master in
-# ECO_BANK_DRIVERS, each measured in place, and the delay buffer in front of the driver removed, which
-# gains that buffer's stage as measured. The stages scale differently between the corners (the delay
-# buffer 13.5 ps at FF and 25 ps at SS, an RVT driver -3.3 and -10.7 ps, a BUFx6f +2.2 and +1.7 ps,
-# leadopt-probe-01), so a plan can move the FF lead without pushing SS over its bound. A plan whose
-# bank pin's slew at SS exceeds ECO_CLOCK_SLEW_PS is not taken.
+# ECO_BANK_DRIVERS, with or without the delay buffer in front of the driver, each plan made in place
+# and measured whole. The stages scale differently between the corners (the delay buffer 13.5 ps at
+# FF and 25 ps at SS, an RVT driver -3.3 and -10.7 ps, a BUFx6f +2.2 and +1.7 ps, leadopt-probe-01), so
+# a plan can move the FF lead without pushing SS over its bound; they do not add up (a larger driver
+# loads the north buffer, and takes the slower edge of its wire once the delay buffer is gone), so
+# each plan is measured as a whole. A plan whose bank pin's slew at SS exceeds ECO_CLOCK_SLEW_PS is
+# not taken.
 proc view_latency {lib} {
   set view [open $lib]
   set text [read $view]
@@ -101,8 +103,20 @@ proc lead_margin {fast slow} {
   lassign $::env(ECO_BANK_LEAD_FF_PS) low high
   return [expr {min($fast - $low, $high - $fast, $::env(ECO_BANK_LEAD_MAX_PS) - $slow)}]
 }
+# A plan's nets are routed again after this session, which times the new connections without wires.
+# On release-build-04 the routed leads of the 14 retuned banks came out under this session's reading
+# of its plans by 5.1 ps at FF and 5.6 ps at SS on average (-0.4 to 8.3 ps and -0.2 to 10.1 ps; the
+# ECO's log against lead-probe-06), while the two banks left alone kept theirs up to the master swap
+# described below. A plan's figures are taken as measured less ECO_BANK_LEAD_ROUTE_PS at both
+# corners; a bank that is kept is taken as measured.
+set route_loss $::env(ECO_BANK_LEAD_ROUTE_PS)
 set bank_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(BANK_CELL)" *] -filter "name == clk"]
 if {[llength $bank_pins] != 16} { error "eco_func: [llength $bank_pins] bank clock pins" }
+proc driver_input_on {driver_name net} {
+  set input [[[ord::get_db_block] findInst $driver_name] findITerm A]
+  $input disconnect
+  $input connect $net
+}
 set lead_plans {}
 foreach pin $bank_pins {
   set bank [get_full_name [get_cells -of_objects $pin]]
@@ -122,49 +136,45 @@ foreach pin $bank_pins {
   }
   # the delay buffer in front of the driver, if it drives nothing else
   set delay ""
+  set delay_output [[[$block findInst $driver_name] findITerm A] getNet]
   set feed [get_pins -of_objects [get_nets -of_objects [get_pins $driver_name/A]] -filter "direction == output"]
   set feed_cell [get_cells -of_objects $feed]
   if {[string match clk_delay_* [get_full_name $feed_cell]] && [llength [get_pins -of_objects [get_nets -of_objects $feed] -filter "direction == input"]] == 1} {
     set delay [get_full_name $feed_cell]
-    foreach corner {fast slow} {
-      set removal($corner) [expr {[clock_at $driver_name/A $corner] - [clock_at $delay/A $corner]}]
-    }
+    set delay_input [[[$block findInst $delay] findITerm A] getNet]
   }
+  # Each plan is made in place and measured whole, then undone: the driver's master, and with the
+  # delay buffer bypassed, the driver's input on the buffer's input net.
   set best [list $base_margin $master 0 $base_fast $base_slow]
   foreach candidate $::env(ECO_BANK_DRIVERS) {
-    replace_cell $driver $candidate
-    set fast [bank_lead $tile $bank fast]
-    set slow [bank_lead $tile $bank slow]
-    set slew [get_property $pin slew_max]
-    replace_cell $driver $master
-    if {$slew > $::env(ECO_CLOCK_SLEW_PS)} continue
     foreach remove [expr {$delay eq "" ? {0} : {0 1}}] {
-      set plan_fast [expr {$fast + ($remove ? $removal(fast) : 0)}]
-      set plan_slow [expr {$slow + ($remove ? $removal(slow) : 0)}]
+      if {$candidate eq $master && !$remove} continue
+      replace_cell $driver $candidate
+      # the driver's input pin is looked up again after each swap of its master
+      if {$remove} { driver_input_on $driver_name $delay_input }
+      set plan_fast [expr {[bank_lead $tile $bank fast] - $route_loss}]
+      set plan_slow [expr {[bank_lead $tile $bank slow] - $route_loss}]
+      set slew [get_property $pin slew_max]
+      if {$remove} { driver_input_on $driver_name $delay_output }
+      replace_cell $driver $master
+      if {$slew > $::env(ECO_CLOCK_SLEW_PS)} continue
       set margin [lead_margin $plan_fast $plan_slow]
       if {$margin > [lindex $best 0] + 0.5} { set best [list $margin $candidate $remove $plan_fast $plan_slow] }
     }
   }
   lassign $best margin candidate remove plan_fast plan_slow
-  append line [format ": %s%s, %.1f ps at FF and %.1f ps at SS expected, margin %.1f ps" $candidate \
+  append line [format ": %s%s, %.1f ps at FF and %.1f ps at SS expected once routed, margin %.1f ps" $candidate \
     [expr {$remove ? ", $delay removed" : ""}] $plan_fast $plan_slow $margin]
   puts $line
-  dict set lead_plans $driver_name [list $candidate [expr {$remove ? $delay : ""}]]
-}
-dict for {driver_name plan} $lead_plans {
-  lassign $plan candidate delay
-  if {$candidate ne [get_property [get_cells $driver_name] ref_name]} { replace_cell [get_cells $driver_name] $candidate }
-  if {$delay ne ""} {
+  # The plan is kept at once, so that the group's other bank is measured with it.
+  if {$candidate ne $master} { replace_cell $driver $candidate }
+  if {$remove} {
     # the driver takes the delay buffer's input net, and the buffer and its output net go
-    set delay_inst [$block findInst $delay]
-    set input [[$delay_inst findITerm A] getNet]
-    set output [[$delay_inst findITerm Y] getNet]
-    set driver_input [[$block findInst $driver_name] findITerm A]
-    $driver_input disconnect
-    $driver_input connect $input
-    odb::dbInst_destroy $delay_inst
-    odb::dbNet_destroy $output
+    driver_input_on $driver_name $delay_input
+    odb::dbInst_destroy [$block findInst $delay]
+    odb::dbNet_destroy $delay_output
   }
+  if {$candidate ne $master || $remove} { dict set lead_plans $driver_name [list $candidate [expr {$remove ? $delay : ""}]] }
 }
 foreach pin $bank_pins {
   set bank [get_full_name [get_cells -of_objects $pin]]
@@ -173,13 +183,13 @@ foreach pin $bank_pins {
     [bank_lead "group\[$group\].u_tile" $bank fast] [bank_lead "group\[$group\].u_tile" $bank slow]]
 }
 puts "eco_func: [dict size $lead_plans] bank clock drivers changed"
-# The plans' figures add the stages as measured one by one, and the route then read less: on
-# top-final-12 the banks led by 57.2 to 65.3 ps at FF against 63.1 to 71.7 ps expected, group 0 under
-# 60 ps (59.2 and 57.2 ps), since the larger drivers load the north buffer and take the slower edge of
-# its wire once the delay buffer is gone (lead-probe-03). Swapped in place on that routed database,
-# group 0's north buffer as BUFx10 and its east driver as BUFx12f gave 62.0 and 62.9 ps at FF and
-# 129.7 and 130.6 ps at SS (northopt-probe-01). ECO_BANK_MASTERS names such cells and their masters,
-# taken after the plans.
+# ECO_BANK_MASTERS may name further clock cells and their masters, taken after the plans. It is empty:
+# a swap of group 0's north buffer, chosen on top-final-12 (northopt-probe-01), was still made on
+# release-build-04's different layout, where that group's banks were kept at 70.0 and 71.1 ps. The
+# swap sent the north buffer's input net, a trunk net, through the ECO's route again, which gave it
+# 19% more resistance and the north stage 27 ps more delay at FF (39.7 ps in this session, 66.9 ps on
+# the final extraction, g0clk-probe-01); the banks then led by 48.5 and 51.8 ps, and the first bank's
+# inputs had -6.5 ps of hold (top-signoff-11).
 foreach {name master} $::env(ECO_BANK_MASTERS) {
   set cell [get_cells $name]
   if {![llength $cell]} { error "eco_func: no clock cell $name" }
@@ -338,7 +348,17 @@ if {[info exists ::env(ECO_HOLD_KEEP_CONE)] && [llength $::env(ECO_HOLD_KEEP_CON
   set_dont_touch $cone_keep
   puts "eco_func: hold repair leaves [llength $cone_keep] nets of the fanout cone of $::env(ECO_HOLD_KEEP_CONE) alone"
 }
+# The banks' inputs take ECO_BANK_HOLD_EXTRA_PS more: their clocks are routed again after this session
+# wherever a plan changed them, and arrive later than timed here (the plans' allowance above), which
+# the hold of every bank input loses. On release-build-04, 26 of the 4,256 bank inputs had under
+# 8 ps of hold at FF on the final extraction and two were negative (bankhold-probe-01). The clock
+# pins' uncertainty replaces the clock's for both checks, so setup keeps the SDC's figure there.
+set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == $::env(BANK_CELL)" *] -filter "name == clk"]
+set_clock_uncertainty -setup $::env(ECO_SDC_SETUP_UNCERTAINTY_PS) $bank_clocks
+set_clock_uncertainty -hold [expr {$::env(ECO_TILE_HOLD_UNCERTAINTY_PS) + $::env(ECO_BANK_HOLD_EXTRA_PS)}] $bank_clocks
+puts "eco_func: hold uncertainty [expr {$::env(ECO_TILE_HOLD_UNCERTAINTY_PS) + $::env(ECO_BANK_HOLD_EXTRA_PS)}] ps at [llength $bank_clocks] bank clock pins while hold is repaired"
 repair_hold_keeping -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 0
+unset_clock_uncertainty -setup -hold $bank_clocks
 if {[llength $cone_keep]} { unset_dont_touch $cone_keep }
 eco_summary "after hold repair"
 

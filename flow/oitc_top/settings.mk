@@ -228,8 +228,14 @@ export ECO_HOLD_KEEP_CONE = flush_ready
 export ECO_BANK_LEAD_FF_PS = 60 80
 export ECO_BANK_LEAD_MAX_PS = 136
 export ECO_BANK_LEAD_MARGIN_PS = 4
-# Cells of the bank clock that take a master of their own after the plans (northopt-probe-01).
-export ECO_BANK_MASTERS = clk_north_g0 BUFx10_ASAP7_75t_L clk_bank_g0_1 BUFx12f_ASAP7_75t_L
+# Cells of the bank clock that take a master of their own after the plans: none (flow/oitc_top/eco_func.tcl
+# says why the earlier choice was dropped).
+export ECO_BANK_MASTERS =
+# The lead that a plan's routed nets lose against this session's figures, at both corners, and the
+# hold that the banks' inputs are repaired to beyond the others' (flow/oitc_top/eco_func.tcl; the ECO's
+# log on release-build-04 against lead-probe-06 and bankhold-probe-01).
+export ECO_BANK_LEAD_ROUTE_PS = 5
+export ECO_BANK_HOLD_EXTRA_PS = 8
 export ECO_BANK_DRIVERS = BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L \
   BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # The fragment valid ports' buffer chains, made SLVT after hold repair, and the SLVT buffers added in
@@ -246,6 +252,8 @@ export ECO_SHIFT_HOLD_MARGIN_PS = 8
 # hold uncertainty stays the SDC's 8 ps.
 export ECO_TILE_SETUP_UNCERTAINTY_PS = 43
 export ECO_TILE_HOLD_UNCERTAINTY_PS = 8
+# the SDC's setup uncertainty of core_clk, kept at clock pins whose hold uncertainty the ECO raises
+export ECO_SDC_SETUP_UNCERTAINTY_PS = 27
 # The registers behind flush_ready keep the design review's 20 ps of setup at SS while setup is
 # repaired (27 + 20 ps of uncertainty), and setup repair may swap cells to SLVT as well as LVT and RVT
 # (flow/oitc_top/eco_func.tcl, step 3).
