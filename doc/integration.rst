@@ -104,12 +104,13 @@ times the virus power (own-ir-release-01), as below. The run record Releases
 Release 1.0 holds the two faults that commit ``acc1617`` repairs
 (``ahb_hreadyout`` low while ``hresetn`` is asserted, and layer 3 of a
 ``LAYERS = 3`` record written as zeros; the first is seen at the ports). The
-repaired RTL has no signed-off views yet: its build, release-build-04, gives
-``SIGNOFF PASS oitc_tile`` (tile-signoff-09) and ``SIGNOFF FAIL oitc_top``
-(top-signoff-11: hold at FF -6.5 ps at two inputs of group 0's first bank,
-and the banks' lead 48.5 to 65.6 ps at FF, under 60 ps in groups 0, 1 and
-3, lead-probe-06); its flat timing fails too (own-flat-release-02). The run
-record Releases says what ran.
+repaired RTL has no signed-off views yet: its last build, release-build-05,
+one ``make signoff`` from a clean checkout of commit ``1c79c7e``, gives
+``SIGNOFF PASS oitc_tile`` (tile-signoff-10) and ``SIGNOFF FAIL oitc_top``
+(top-signoff-12: hold at FF up to -4.4 ps at five register inputs near group
+0, and one router marker at group 6's tile edge; the banks lead by 57.5 to
+70.8 ps at FF, under 60 ps in group 3, lead-probe-07); its flat timing fails
+too (own-flat-release-03). The run record Releases says what ran.
 
 Sign-off times every mode at all three corners with 5% derates on cells and
 nets. Setup binds at the slow corner and hold at the fast one. The banks' one

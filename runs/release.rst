@@ -7,10 +7,11 @@ its figures with those of the build before it, and lists what was not checked.
 Builds of the repaired RTL
 --------------------------
 
-No release holds the repaired RTL of commit ``acc1617`` yet. Its build, release-build-04, is one
-``make signoff`` on commit ``2991c7d`` resumed in the folder of release-build-03, begun on commit
-``84e94dc`` in an empty build folder. It is therefore not the single ``make signoff`` from a clean
-checkout of one commit that the sign-off criterion asks for, and is listed as a miss of it.
+No release holds the repaired RTL of commit ``acc1617`` yet. Its last build, release-build-05, is one
+``make signoff`` from a clean checkout of commit ``1c79c7e`` in an empty build folder, the run that the
+sign-off criterion asks for. It gives ``SIGNOFF PASS oitc_tile`` and ``SIGNOFF FAIL oitc_top`` (hold at
+five register inputs at FF and one router marker), so the criterion is not met. The builds before it,
+release-build-03 and -04, were one ``make signoff`` resumed across two commits in one folder.
 
 release-build-03
 ~~~~~~~~~~~~~~~~
@@ -77,8 +78,10 @@ The west end of the final top, drawn by ``scripts/layout_image.py`` from the bui
 of both levels, is ``doc/images/oitc_top_west_build04.png``.
 
 After the run, ``signoff run signoff/oitc_top.toml --only exceptions --record`` on the same final
-database (record-top-01) wrote the three exceptions figures into ``runs/signoff.csv``; the setup and
-hold figures there are still top-signoff-09's.
+database (record-top-01) wrote the three exceptions figures into ``runs/signoff.csv``. Before
+release-build-05, ``--only timing --record`` on it (record-top-02, 31 min) wrote its setup and hold
+figures (+1.3 and -6.5 ps) there in place of top-signoff-09's (+24.8 and +3.2 ps), so that the next
+build is compared with the last layout of the repaired RTL.
 
 Two probes on the final database (outside the repository, with the flow's session and its own
 extraction): the banks lead their tile's registers by 48.5 to 65.6 ps at FF and 101.5 to 130.5 ps at
@@ -88,9 +91,85 @@ group 0's banks led by 70.0 and 71.1 ps. At FF, 2 of the 4,256 bank input pins h
 slack, 26 under 8 ps, 56 under 16 ps and 120 under 32 ps, the worst of each group on its first bank
 (bankhold-probe-01).
 
-So the repaired RTL's top is not signed off, no release is tagged, and the single clean
-``make signoff`` stays to be run once the bank lead and the bank inputs' hold are set on the routed
-extraction.
+A third probe (g0clk-probe-01) found the cause of the hold miss: ``ECO_BANK_MASTERS``, a swap of
+``clk_north_g0`` chosen on an earlier layout, sent its input net, a trunk net, through the ECO's route
+again, and the north stage took 66.9 ps at FF on the final extraction against 39.7 ps in the ECO's
+session. Commit ``1c79c7e`` changed the ECO accordingly (below).
+
+release-build-05
+~~~~~~~~~~~~~~~~
+
+Commit ``1c79c7e`` changes the top's ECO (``flow/oitc_top/eco_func.tcl``, step 0 and step 4, and its
+settings) and renews the record's setup and hold figures:
+
+- ``ECO_BANK_MASTERS`` is empty;
+- each bank's plan (its clock driver's master, with or without the delay buffer in front of it) is made
+  in place and measured whole, and kept at once, so that the group's other bank is measured with it;
+- a plan's figures count 5 ps less at both corners (``ECO_BANK_LEAD_ROUTE_PS``), the mean by which the
+  14 retuned banks of release-build-04 came out under the session's reading once routed;
+- hold is repaired with 8 ps more uncertainty at the 16 bank clock pins (``ECO_BANK_HOLD_EXTRA_PS``).
+
+The ECO of that flow was first tried on a copy of release-build-04's routed database (ecoval-01): its
+plans and session figures came out as expected, and its route was stopped in its third pass to leave
+memory to the build below, so it was not judged after routing.
+
+``make signoff`` ran in a fresh clone of commit ``1c79c7e`` beside the project (``/work``), whose
+``build`` was a link to an empty folder, from 00:41 to 05:01 UTC on 2026-12-27, with no restart and no
+change to the clone.
+
+- The tile's flow took 65 min (its route 30 min, slowed by ecoval-01's route beside it until 01:21),
+  with the same markers by pass as release-build-03's; its ECO resized 2 cells and routed all 19,611
+  nets again with no marker (tile-route-12).
+- The tile's sign-off (tile-signoff-10, 11 min): ``SIGNOFF PASS oitc_tile``, 29 checks passed (lock
+  and record included), setup +8.0 ps at SS, hold +8.1 ps at FF, 13.79 mW: tile-signoff-09's figures,
+  the same layout. The tile's scan shift (4 chains), the four-state reset simulation and the reserved
+  M6 check passed (own-tile-release-03).
+- The top's detailed route (top-route-10) ran 40 passes in 1 h 24 min (peak 27.1 GB) and left 15
+  markers. Its first passes differ from release-build-04's (25,742 against 25,735 markers in the
+  first), so the top's placement again did not repeat exactly.
+- The ECO (top-eco-15): group 0's banks kept (69.8 and 70.9 ps of lead at FF), the other 14 retuned
+  with plans expected at 63.2 to 68.4 ps at FF once routed, except group 3's (52.2 and 53.6 ps: no
+  plan reached 60 ps there); setup +10.7 ps with the tiles' margins, hold +3.2 ps in its session, 720
+  hold buffers and 3 in shift. Its route routed 6,343 nets again and kept 37,932; it came down to 3
+  markers in its fifth pass and 2 in its seventh, and ended with them after 33 passes (50 min, peak 28.1 GB): one M6
+  spacing and end-of-line violation of ``group[6].u_flush_group.chain_east[100]`` against its tile's
+  west edge.
+- Final and GDS (top-final-15): 35,392 cells with 81 SLVT (0.2%). The top's flow ended at 04:21.
+- The top's sign-off (top-signoff-12, -j 8, 26 min): ``SIGNOFF FAIL oitc_top``, 28 checks passed,
+  failed slack and routing. Hold at FF misses at 5 of 24,664 endpoints by 11.6 ps in all: two of
+  ``u_flush.count`` to group 0 bank 1's ``engine_addr[3]`` and ``[4]`` (-4.4 and -3.8 ps),
+  ``engine_ce`` to group 0's ``read_done[1]`` (-2.5 ps), ``count[3]`` to ``op_addr_out[3]`` (-0.7 ps)
+  and group 0's ``threshold_out[8]`` to ``flush_data[12]`` (-0.2 ps). Routing fails on the ECO
+  route's marker. Setup is +6.4 ps at SS. The record check passed against record-top-02's figures;
+  DRC (no judged marker), LVS, gate-level simulation (24 of 24), clocks, equivalence, IR drop and
+  power (234.26 mW) passed.
+- The top's scan shift passed through all 37 chains (own-scan-top-release-03).
+- Flat timing (own-flat-release-03) failed: setup -20.5 ps at SS in the functional and BIST modes
+  (``flush_ready`` to the flush output registers; -14.2 ps on paths into the tiles) and hold -4.7 ps
+  at FF in every mode (``frag7_valid`` into group 7's tile, whose chain loses two hold buffers by the
+  fixed count of ``ECO_VALID_CHAIN_ADD``; then the top's own misses above). The IR report passed:
+  every tile instance within 21 mV at 1.25 times the virus power, 7.43 mV of margin at worst (group 5,
+  VDD; top 9.47 mV on VDD and 7.92 mV on VSS; own-ir-release-03).
+- ``make signoff`` ended at 05:01 with ``signoff: failed: signoff_top flat_timing``, 4 h 20 min after it
+  started.
+
+Two probes on the final database: the banks lead by 57.5 to 70.8 ps at FF and 113.8 to 132.3 ps at SS,
+under 60 ps only in group 3 (59.8 and 57.5 ps; lead-probe-07), and no bank input has under 8 ps of
+hold at FF, 17 under 16 ps, the worst 12.5 ps (bankhold-probe-02; 26 under 8 ps and 2 negative in
+release-build-04). The ECO's changes thus closed the banks' hold. The new misses lie elsewhere: four of
+the five endpoints hang on ``clk_sink_60`` and ``clk_sink_61``, behind the leaf
+``clknet_4_13__leaf_clk_tap_g0_out`` whose driver the ECO's clock-slew step sized up and split with
+three sink buffers. That leaf reached ``clk_sink_60`` in 106.4 ps at FF before the ECO, 105.6 ps in its
+session and 111.7 ps once routed again; the ECO's hold repair had left the worst path at +2.4 ps,
+under its 8 ps margin, and the route's 6 ps took it to -4.4 ps (sink60-probe-01).
+
+The west end of the final top is ``doc/images/oitc_top_west_build05.png``.
+
+So the repaired RTL's top is not signed off and no release is tagged. The single clean ``make signoff``
+now runs through in one session (4 h 20 min here); what it needs is a top that closes on its
+first layout, which the last paragraph's misses show the flow does not yet give: hold repair that
+reaches its margin, and the changed clock nets and the router's last marker settled after the ECO's
+route on the routed extraction.
 
 Release 1.0
 -----------

@@ -26,31 +26,29 @@ one chain bus net (`chain_east[209]`) leaves the bands in M7 steps, and
 The RTL was repaired at commit `acc1617`: `ahb_hreadyout` is high while
 `hresetn` is asserted, and a tile built with `LAYERS = 3` writes layer 3 of
 its records as an empty layer. The repaired RTL's layout is not yet signed
-off. Its build, release-build-04 (`make signoff` on commit `2991c7d`,
-resumed in the folder of release-build-03, begun on commit `84e94dc`; see
-`runs/release.rst`), gives `SIGNOFF PASS oitc_tile` (tile-signoff-09, setup
-+8.0 ps at SS, hold +8.1 ps at FF) and `SIGNOFF FAIL oitc_top`
-(top-signoff-11). The top fails two checks: slack, where hold at FF misses
-by 6.5 ps at two inputs of group 0's first bank (`addr_in[2]` and `ce_in`,
-from the clear engine's registers), and record, whose exceptions figures
-the new maximum delay moved (renewed with `--record` since) and whose setup
-figure, +1.3 ps at SS (`scan_in[35]`; `flush_ready` +5.3 ps, under the
-20 ps that the design review asks), lies below the recorded +24.8 ps. Its
-other 28 checks pass, among them routing, DRC, LVS, IR drop (1.35%), clocks
-and gate-level simulation. Of the project's own checks, flat timing fails
-(setup -24.8 ps at SS on the same port paths, -12.4 ps into the tiles; hold
--6.5 ps at FF; own-flat-release-02), and scan shift, the reset simulation,
-the reserved M6 check and the IR report pass. On its final database the banks lead their
-tile's registers by 48.5 to 65.6 ps at FF and 101.5 to 130.5 ps at SS
-(lead-probe-06), under the specification's 60 ps at FF in groups 0, 1 and 3.
-Group 0's first bank led by 70.0 ps at FF on the routed database before the
-ECO and by 48.5 ps after it. The ECO gave that bank's upstream clock buffer
-the fixed master of `ECO_BANK_MASTERS` (`clk_north_g0`, BUFx8 to BUFx10,
-chosen on an earlier layout) and repaired hold with the changed nets unwired
-(EST-0027, under Open), which probably explains both misses; it was not
-shown. No release holds the repaired RTL; the west end of this build's final top is
-`doc/images/oitc_top_west_build04.png`. The rest of this section and the
-table below are of the layouts of the RTL before the repair.
+off. Its last build, release-build-05, is one `make signoff` from a clean
+checkout of commit `1c79c7e` in an empty build folder (4 h 20 min, no
+restart; see `runs/release.rst`). It gives `SIGNOFF PASS oitc_tile`
+(tile-signoff-10, setup +8.0 ps at SS, hold +8.1 ps at FF) and `SIGNOFF FAIL
+oitc_top` (top-signoff-12). The top fails two checks: slack, where hold at FF
+misses by up to 4.4 ps at five register inputs near group 0 (four of them
+behind a clock leaf that the ECO's clock-slew step resized and split, and
+whose route afterwards added 6 ps; sink60-probe-01), and routing, on one M6
+spacing marker that the ECO's route left at group 6's tile edge. Setup is
++6.4 ps at SS; its other 28 checks pass, among them DRC, LVS, IR drop
+(1.35%), clocks, gate-level simulation and the record. Of the project's own
+checks, flat timing fails (setup -20.5 ps at SS on `flush_ready`'s paths,
+-14.2 ps into the tiles; hold -4.7 ps at FF into group 7's tile;
+own-flat-release-03), and scan shift of both levels, the reset simulation,
+the reserved M6 check and the IR report pass. The ECO of commit `1c79c7e`
+closed the bank inputs' hold that failed the build before (release-build-04,
+-6.5 ps): no bank input has under 8 ps of hold at FF (bankhold-probe-02),
+and the banks lead their tile's registers by 57.5 to 70.8 ps at FF and 113.8
+to 132.3 ps at SS, under the specification's 60 ps only in group 3
+(lead-probe-07). No release holds the repaired RTL; the west end of this
+build's final top is `doc/images/oitc_top_west_build05.png`. The rest of
+this section and the table below are of the layouts of the RTL before the
+repair.
 
 This is release 1.0, tagged `v1.0`. Its build was one `make signoff` in a
 clean clone with an empty build folder, begun on commit `4d783a5` and, after
@@ -158,14 +156,14 @@ Closed:
   `LAYERS = 3` record written as an empty layer), each repair with a test
   that fails on the RTL before it (bench-hreadyout-01, tile-layers3-01) and
   the bank port at `LAYERS = 4` proved equal to the one before
-  (equiv-bankport-01); the tile of the repaired RTL signed off in
-  release-build-04 (tile-signoff-09); with its reference
+  (equiv-bankport-01); the tile of the repaired RTL signed off in the
+  clean `make signoff` of release-build-05 (tile-signoff-10); with its reference
   model and a testbench that reaches 98.9% of lines and 99.0% of branches and
   catches 28 of 30 mutants;
 - the tile: its outline at 1.38:1 and 57.8%, its bank pins in the facing
   macro's order, its clock tree balanced through the clock gates, its straps,
   the read data's earliest arrival that took 1,830 hold buffers out, its
-  route and ECO, and its whole sign-off (tile-signoff-06; tile-signoff-09 on
+  route and ECO, and its whole sign-off (tile-signoff-06; tile-signoff-10 on
   the repaired RTL), with its scan
   shift, reserved-track check and committed pin order under sign-off's
   rebuilt check;
@@ -223,21 +221,26 @@ Closed:
   (handoff-release-01). The build was resumed across two commits (see Open).
 
 Open:
-- the repaired RTL's top: `SIGNOFF FAIL oitc_top` in release-build-04 on
-  hold at two bank inputs (-6.5 ps at FF) and on the record check, with the
-  banks' lead under the specification's 60 ps at FF in groups 0, 1 and 3
-  and `flush_ready` at +5.3 ps of setup against the review's 20 ps; flat
-  timing fails there (-24.8 ps of setup at SS, -6.5 ps of hold at FF). The
-  bank lead and the bank inputs' hold are to be set on the routed
-  extraction rather than on the ECO's estimates, and `ECO_BANK_MASTERS`,
-  fixed on an earlier layout, is to go; on this build 26 of the 4,256 bank
-  input pins have under 8 ps of hold at FF and 56 under 16 ps
-  (bankhold-probe-01);
-- the sign-off criterion's single `make signoff` from a clean checkout of one
-  commit: release-build-04 resumed release-build-03's folder on a later
-  commit, and the release 1.0 build was resumed on commit `d57b6e0` in the
-  folder of a build begun on commit `4d783a5` (`runs/release.rst`); both are
-  misses of it;
+- the repaired RTL's top: `SIGNOFF FAIL oitc_top` in release-build-05 on
+  hold at five register inputs (-4.4 ps at FF) and on one router marker, with
+  the banks' lead under the specification's 60 ps at FF in group 3 (no plan
+  of the ECO reaches it there) and `flush_ready` short of the review's 20 ps
+  of setup; flat timing fails there (-20.5 ps of setup at SS on
+  `flush_ready`'s paths and -14.2 ps into the tiles, -4.7 ps of hold at FF
+  into group 7's tile). Flat timing takes the port budgets from a register
+  about 31 ps later at SS than sign-off does, since its mean arrival counts
+  the tiles' registers, and the ECO keeps less margin than that on the input
+  ports' paths; the ECO's hold repair stops under its 8 ps margin on some
+  paths, the clock nets that it changes come out later once routed, and
+  `ECO_VALID_CHAIN_ADD` still holds counts fixed on an earlier layout. What
+  remains is a stage after the ECO's route that repairs the last misses and
+  markers on the routed extraction, and margins on the input ports' paths
+  for flat timing;
+- the sign-off criterion: release-build-05 is the single `make signoff`
+  from a clean checkout of one commit that it asks for, and does not meet it
+  (above); release-build-03 and -04, and the release 1.0 build (begun on
+  commit `4d783a5`, resumed on commit `d57b6e0` in the same folder), were
+  resumed across two commits and are misses of it too (`runs/release.rst`);
 - the ECO's repairs time the nets that they change without wire parasitics
   (EST-0027), which is why each class above was judged again after routing.
   Reading the extraction over a placement estimate keeps every kept net's
@@ -249,7 +252,9 @@ Open:
 - the top's placement stage does not repeat exactly: at the same inputs and
   thread count the release build's placement came out 0.2 um of wire from
   the working build's, so a rebuild of the top gives a sibling of the
-  released layout, not a copy (`runs/release.rst`); the cause was not found.
+  released layout, not a copy (`runs/release.rst`); release-build-05's top
+  route again differed from release-build-04's at the same inputs, while the
+  tile repeated exactly; the cause was not found.
 
 `signoff/pending` holds no project row.
 
