@@ -161,15 +161,16 @@ the five endpoints hang on ``clk_sink_60`` and ``clk_sink_61``, behind the leaf
 ``clknet_4_13__leaf_clk_tap_g0_out`` whose driver the ECO's clock-slew step sized up and split with
 three sink buffers. That leaf reached ``clk_sink_60`` in 106.4 ps at FF before the ECO, 105.6 ps in its
 session and 111.7 ps once routed again; the ECO's hold repair had left the worst path at +2.4 ps,
-under its 8 ps margin, and the route's 6 ps took it to -4.4 ps (sink60-probe-01).
+under its 8 ps margin (the repair ended with RSZ-0064, unable to reach the margin everywhere), and
+the route's 6 ps took it to -4.4 ps (sink60-probe-01).
 
 The west end of the final top is ``doc/images/oitc_top_west_build05.png``.
 
 So the repaired RTL's top is not signed off and no release is tagged. The single clean ``make signoff``
 now runs through in one session (4 h 20 min here); what it needs is a top that closes on its
-first layout, which the last paragraph's misses show the flow does not yet give: hold repair that
-reaches its margin, and the changed clock nets and the router's last marker settled after the ECO's
-route on the routed extraction.
+first layout, which the misses above show the flow does not yet give: hold repair that reaches its
+margin, the changed clock nets and the router's last marker settled after the ECO's route on the
+routed extraction, and margins on the input ports' paths for flat timing.
 
 Release 1.0
 -----------
