@@ -33,7 +33,9 @@ All ports are synchronous to ``clk`` unless the table says otherwise.
    * - ``hresetn``
      - in
      - 1
-     - fabric reset, active low, asynchronous assertion
+     - fabric reset, active low, asynchronous assertion; it is the AHB-Lite
+       HRESETn, so the master and interconnect must be in reset while it is
+       asserted
    * - ``fragN_valid``
      - in
      - 1
@@ -125,8 +127,8 @@ follow the specification's rules for insertion, merge, cull and discarded
 depths.
 
 ``fragN_ready`` is low while ``rst_n`` is asserted, during the automatic clear
-after reset, during BIST, CLEAR and FLUSH, and whenever the tile's skid buffer
-is full. With ready low the fragment waits at the port. When a CLEAR or
+after reset, while BIST, CLEAR or FLUSH holds the banks, and whenever the
+tile's skid buffer is full. With ready low the fragment waits at the port. When a CLEAR or
 FLUSH ends while fragments stream to every port, each ``fragN_ready`` rises
 one cycle after that of port N-1, and the port takes one fragment, holds
 ready low for one cycle and then takes one fragment a cycle (the
@@ -141,7 +143,9 @@ tile 0 pixel 0 first, with ``flush_last`` high on pixel 4095. Behind each read
 the engine writes an empty record, so after a FLUSH every record is empty.
 ``flush_valid`` stays high, and ``flush_data``, ``flush_pixel`` and
 ``flush_last`` unchanged, until the record moves; only ``rst_n`` takes it
-away. ``flush_valid`` is low while ``rst_n`` is asserted, and the output FIFO
+away. A FLUSH ends, and STATUS bit 1 falls, when its last record has moved on
+the flush port. The tiles take fragments again as soon as the engine's last
+write is captured, which can be well before that. ``flush_valid`` is low while ``rst_n`` is asserted, and the output FIFO
 is emptied by ``rst_n``.
 
 AHB timing
@@ -376,7 +380,9 @@ The tile is placed eight times in the top. Its ports connect only to the top.
      - in
      - 10
      - south
-     - threshold code from the register file
+     - threshold code from the register file; a fragment accepted after
+       ``tile_threshold`` changes uses the new value, and one accepted before
+       may use either
 
 A bank request is a read when ``ce`` is high and ``we`` low, and a write when
 both are high. The read data is valid in the cycle after the bank captures the

@@ -305,7 +305,8 @@ Throughput
 ----------
 
 A tile accepts one fragment a cycle when fragments alternate banks, repeat a
-pixel, or mix the two. Eight tiles accept eight fragments a cycle. Fragments
+pixel, or mix the two, each fragment either repeating the pixel of the one
+before it or taking the other bank. Eight tiles accept eight fragments a cycle. Fragments
 offered during CLEAR, FLUSH or BIST wait with ``frag_ready`` low.
 
 Top
@@ -355,6 +356,10 @@ chain stages and reaches ``flush_valid`` ``2g+4`` cycles after its read is
 issued. A change of group therefore leaves a gap of two cycles and never a
 collision. With ``flush_ready`` held high, 4096 records take 4110 cycles, and
 the first ``flush_valid`` follows the command by 28 cycles.
+
+The cycle counts of CLEAR and FLUSH start at the ``clk`` edge at which the
+register file performs the COMMAND write, which lies between the write's
+address phase and its response.
 
 The east bank's read data joins the incoming chain in the east bank column,
 and the west bank's read data joins that result in the west channel. One
