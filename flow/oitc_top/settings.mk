@@ -273,6 +273,23 @@ export ECO_MARGIN_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 # (RSZ-0074), so setup is repaired by sizing, threshold swaps and pin swaps only.
 export ECO_REPAIR_ARGS = -max_iterations 600 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 
+# Closing ECO on the ECO's routed database (flow/oitc_top/close_fix.tcl), whose database the final
+# stage takes. Its margins: hold and setup left for the route of the changed nets, and the setup and
+# hold that flat timing needs beyond this session's figures on flush_ready's paths (32.4 ps at SS) and
+# on the fragment valid ports' paths into the tiles (53.0 ps at SS, 10.5 ps at FF), measured on
+# release-build-05 (flatcal-probe-01). An SLVT BUFx2 on a valid chain is taken as 16 ps at SS and 9 ps
+# at FF. The route keeps the wires of the changed cells' other nets, clock nets among them.
+DB_BEFORE_FINAL = $(B)/12_close.odb
+export CLOSE_EXTRACTED = $(B)/close_extracted.spef
+export CLOSE_HOLD_MARGIN_PS = 5
+export CLOSE_SETUP_MARGIN_PS = 5
+export CLOSE_PORT_SETUP_PS = 35
+export CLOSE_TILE_SETUP_PS = 55
+export CLOSE_TILE_HOLD_PS = 12.5
+export CLOSE_CHAIN_BUFFER_PS = 16 9
+export CLOSE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export CLOSE_ROUTE_NEIGHBOURS = 0
+
 # GDS: the kit's cells and the tile's own layout; the kit ships no layout of the banks, which stay empty
 export GDS_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

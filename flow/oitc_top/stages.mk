@@ -76,3 +76,31 @@ $(B)/reports/eco_touched.txt: $(B)/12_eco_shift.odb $(B)/11_route.odb flow/oitc_
 	  || { tail -20 $(B)/logs/eco_touched.log; exit 1; }
 	@grep eco_touched: $(B)/logs/eco_touched.log
 $(B)/12_eco.odb: $(B)/reports/eco_touched.txt
+
+# The closing ECO on the ECO's routed database (flow/oitc_top/close_fix.tcl): its extraction, made as
+# the ECO's is, the repair session, the nets that it changed, and their route by the ECO's route
+# script in a folder of its own (close/), with every other wire kept.
+$(eval $(call stamp,close_extract,flow/oitc_top/eco_extract.tcl flow/common/open.tcl,ECO_EXTRACT_%))
+$(CLOSE_EXTRACTED): $(B)/12_eco.odb $(B)/stamps/close_extract
+	@mkdir -p $(B)/logs
+	IN_DB=$< OUT_FILE=$@ STAGE=close_extract $(OPENROAD) flow/oitc_top/eco_extract.tcl > $(B)/logs/close_extract.log 2>&1 \
+	  || { tail -20 $(B)/logs/close_extract.log; exit 1; }
+	@if grep -q "^\[ERROR" $(B)/logs/close_extract.log; then grep "^\[ERROR" $(B)/logs/close_extract.log; exit 1; fi
+
+$(eval $(call stamp,close_fix,flow/oitc_top/close_fix.tcl flow/common/open_corners.tcl $(SDC_FILES) $(ECO_FUNC_SDC),CLOSE_% ECO_% SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_GLOBAL_ARGS PLACE_VT))
+$(B)/12_close_fix.odb: $(B)/12_eco.odb $(CLOSE_EXTRACTED) $(B)/stamps/close_fix $(FAST_LIBS) $(MACRO_LIBS_FAST)
+	$(call openroad,close_fix,flow/oitc_top/close_fix.tcl,$<,$@)
+
+$(B)/reports/close_touched.txt: $(B)/12_close_fix.odb $(B)/12_eco.odb flow/oitc_top/eco_touched.py
+	ROUTED_DB=$(B)/12_eco.odb IN_DB=$< OUT_FILE=$@ $(OPENROAD) -python flow/oitc_top/eco_touched.py > $(B)/logs/close_touched.log 2>&1 \
+	  || { tail -20 $(B)/logs/close_touched.log; exit 1; }
+	@grep eco_touched: $(B)/logs/close_touched.log
+
+# The ECO route's own markers name the nets that are routed again beside the changed ones.
+$(eval $(call stamp,close_route,flow/oitc_top/eco_route.tcl flow/common/open.tcl,ROUTE_ECO_% ROUTE_FILL_CELLS ROUTE_END_ITERATION CLOSE_ROUTE_%))
+$(B)/12_close.odb: $(B)/12_close_fix.odb $(B)/reports/close_touched.txt $(B)/stamps/close_route
+	@mkdir -p $(B)/close/logs $(B)/close/reports
+	$(call openroad,close_route,flow/oitc_top/eco_route.tcl,$<,$@,B=$(B)/close ECO_TOUCHED=$(B)/reports/close_touched.txt ROUTE_ECO_DRC_REPORT=$(B)/reports/eco_drc.rpt ROUTE_ECO_NEIGHBOURS=$(CLOSE_ROUTE_NEIGHBOURS))
+
+.PHONY: close
+close: $(B)/12_close.odb

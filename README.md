@@ -256,7 +256,8 @@ Open:
   route again differed from release-build-04's at the same inputs, while the
   tile repeated exactly; the cause was not found.
 
-`signoff/pending` holds no project row.
+`signoff/pending` lists each check that the last build fails, with its
+figure: the top's slack and routing, and the project's flat timing.
 
 ## Use
 
