@@ -306,8 +306,9 @@ Throughput
 
 A tile accepts one fragment a cycle when fragments alternate banks, repeat a
 pixel, or mix the two, each fragment either repeating the pixel of the one
-before it or taking the other bank. Eight tiles accept eight fragments a cycle. Fragments
-offered during CLEAR, FLUSH or BIST wait with ``frag_ready`` low.
+before it or taking the other bank. Eight tiles accept eight fragments a
+cycle. Fragments offered while CLEAR, FLUSH or BIST holds the banks wait with
+``frag_ready`` low.
 
 Top
 ===
