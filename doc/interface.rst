@@ -128,11 +128,11 @@ depths.
 
 ``fragN_ready`` is low while ``rst_n`` is asserted, during the automatic clear
 after reset, while BIST, CLEAR or FLUSH holds the banks, and whenever the
-tile's skid buffer is full. With ready low the fragment waits at the port. When a CLEAR or
-FLUSH ends while fragments stream to every port, each ``fragN_ready`` rises
-one cycle after that of port N-1, and the port takes one fragment, holds
-ready low for one cycle and then takes one fragment a cycle (the
-specification, Bank ownership).
+tile's skid buffer is full. With ready low the fragment waits at the port.
+When a CLEAR or FLUSH releases the banks while fragments stream to every port,
+each ``fragN_ready`` rises one cycle after that of port N-1, and the port
+takes one fragment, holds ready low for one cycle and then takes one fragment
+a cycle (the specification, Bank ownership).
 
 Flush port
 ----------
