@@ -281,6 +281,8 @@ export ECO_REPAIR_ARGS = -max_iterations 600 -skip_buffer_removal -skip_bufferin
 # at FF. The route keeps the wires of the changed cells' other nets, clock nets among them.
 DB_BEFORE_FINAL = $(B)/12_close.odb
 export CLOSE_EXTRACTED = $(B)/close_extracted.spef
+# the ECO route's markers, whose nets get a guide in a reserved band and are routed again
+export CLOSE_MARKER_REPORT = $(B)/reports/eco_drc.rpt
 export CLOSE_HOLD_MARGIN_PS = 5
 export CLOSE_SETUP_MARGIN_PS = 5
 export CLOSE_PORT_SETUP_PS = 35

@@ -87,7 +87,7 @@ $(CLOSE_EXTRACTED): $(B)/12_eco.odb $(B)/stamps/close_extract
 	  || { tail -20 $(B)/logs/close_extract.log; exit 1; }
 	@if grep -q "^\[ERROR" $(B)/logs/close_extract.log; then grep "^\[ERROR" $(B)/logs/close_extract.log; exit 1; fi
 
-$(eval $(call stamp,close_fix,flow/oitc_top/close_fix.tcl flow/common/open_corners.tcl $(SDC_FILES) $(ECO_FUNC_SDC),CLOSE_% ECO_% SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_GLOBAL_ARGS PLACE_VT))
+$(eval $(call stamp,close_fix,flow/oitc_top/close_fix.tcl flow/oitc_top/band_guides.tcl flow/common/open_corners.tcl $(SDC_FILES) $(ECO_FUNC_SDC),CLOSE_% ECO_% SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_GLOBAL_ARGS PLACE_VT))
 $(B)/12_close_fix.odb: $(B)/12_eco.odb $(CLOSE_EXTRACTED) $(B)/stamps/close_fix $(FAST_LIBS) $(MACRO_LIBS_FAST)
 	$(call openroad,close_fix,flow/oitc_top/close_fix.tcl,$<,$@)
 
@@ -100,7 +100,7 @@ $(B)/reports/close_touched.txt: $(B)/12_close_fix.odb $(B)/12_eco.odb flow/oitc_
 $(eval $(call stamp,close_route,flow/oitc_top/eco_route.tcl flow/common/open.tcl,ROUTE_ECO_% ROUTE_FILL_CELLS ROUTE_END_ITERATION CLOSE_ROUTE_%))
 $(B)/12_close.odb: $(B)/12_close_fix.odb $(B)/reports/close_touched.txt $(B)/stamps/close_route
 	@mkdir -p $(B)/close/logs $(B)/close/reports
-	$(call openroad,close_route,flow/oitc_top/eco_route.tcl,$<,$@,B=$(B)/close ECO_TOUCHED=$(B)/reports/close_touched.txt ROUTE_ECO_DRC_REPORT=$(B)/reports/eco_drc.rpt ROUTE_ECO_NEIGHBOURS=$(CLOSE_ROUTE_NEIGHBOURS))
+	$(call openroad,close_route,flow/oitc_top/eco_route.tcl,$<,$@,B=$(B)/close ECO_TOUCHED=$(B)/reports/close_touched.txt ROUTE_ECO_DRC_REPORT=$(CLOSE_MARKER_REPORT) ROUTE_ECO_NEIGHBOURS=$(CLOSE_ROUTE_NEIGHBOURS))
 
 .PHONY: close
 close: $(B)/12_close.odb
