@@ -24,11 +24,11 @@ oitc_top,core_area_um2,112868
 oitc_top,die_area_um2,115670
 oitc_top,excepted_endpoints,508
 oitc_top,exceptions,9
-oitc_top,hold_slack_ns,-0.006453
+oitc_top,hold_slack_ns,0.004626
 oitc_top,max_delays_ns,13.409
 oitc_top,period_ns,0.909
 oitc_top,power_mw,233.816
-oitc_top,setup_slack_ns,0.001266
+oitc_top,setup_slack_ns,0.019724
 oitc_top,synth_cells,29291
 oitc_top,timed_endpoints,75028
 oitc_top,wire_length_um,713443

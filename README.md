@@ -271,7 +271,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 |---|---|
 | `make ci` | the test command: lock, model tests, the bench with coverage and mutants, the four-state reset simulation, the tile at `LAYERS = 3` in a bench of its own, the tile's flow through the scan stitch with its checks and scan shift, the top's synthesis and the early sign-off of both levels |
 | `make tile-views` | the tile's flow to its routed views, one target a stage (`tile-synth`, `tile-floorplan`, ... `tile-cts`, `tile-straps`, ... `tile-eco`, `tile-final`, `tile-gds`) |
-| `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-eco-func`, `top-eco-shift`, `top-eco`, `top-final`); the top's ECO repairs in sign-off's functional and shift modes and then routes again only the nets that the repair changed and their neighbours, keeping every other net's wires and guide (`ROUTE_ECO_ALL = 1` routes every signal net again) |
+| `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-eco-func`, `top-eco-shift`, `top-eco`, `top-close`, `top-final`); the top's ECO repairs in sign-off's functional and shift modes and then routes again only the nets that the repair changed and their neighbours, keeping every other net's wires and guide (`ROUTE_ECO_ALL = 1` routes every signal net again); the closing ECO (`top-close`) then repairs the last hold misses, the margins that flat timing needs and the ECO route's markers on the routed extraction, and routes only what it changed |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC a mode, tile pin order) |
 | `make tile-ir-map` | the tile's own drop maps at the virus power (`TILE_IR_DB`, `TILE_IR_NAME`) |
 | `make bench`, `make function` | the testbench on the RTL, and with coverage and mutants, through sign-off |
