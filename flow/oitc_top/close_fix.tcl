@@ -3,7 +3,7 @@
 # functional constraints are read at SS and FF. The steps:
 #   1. hold buffers that the ECO put in front of registers behind flush_ready, taken out where the
 #      register lacks setup for flat timing and keeps its hold without them, and then setup repair of
-#      those registers by sizing and threshold swaps
+#      every register that an input port reaches with too little setup, by sizing and threshold swaps
 #   2. the fragment valid ports' buffer chains, lengthened or shortened to sit inside their window
 #   3. every register input under its hold margin at FF, buffered in front of that pin alone
 #   4. the nets that the ECO route's markers name, given a guide across their tile in a reserved band
@@ -123,35 +123,52 @@ foreach inst [$block getInsts] {
 }
 puts "close_fix: $removed hold buffers behind flush_ready taken out, $kept put back"
 
-# The other registers behind flush_ready then get that setup by sizing and threshold swaps (SLVT too):
-# their clock pins carry CLOSE_PORT_SETUP_PS more setup uncertainty while setup is repaired. A pin's
-# uncertainty replaces the clock's, so the SDC's hold figure is set there too; both go afterwards.
+# Every register reached from an input port under that setup then gets it by sizing and threshold
+# swaps (SLVT too): flush_ready's other registers, and scan_in[35]'s chain register in group 1, whose
+# long scan input wire read 19.7 ps of setup at sign-off and -11.0 ps in flat timing on a first
+# layout of this stage (top-signoff-13, own-flat-release-04). Their clock pins carry CLOSE_PORT_SETUP_PS
+# more setup uncertainty while setup is repaired. A pin's uncertainty replaces the clock's, so the
+# SDC's hold figure is set there too; both go afterwards.
+set registers {}
+foreach cell [all_registers] {
+  if {[get_property $cell ref_name] ni [list $::env(TILE_CELL) $::env(BANK_CELL)]} { dict set registers [get_full_name $cell] 1 }
+}
 set margin_clocks {}
-foreach pin [get_fanout -from [get_ports flush_ready] -endpoints_only -flat] {
-  lappend margin_clocks {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
+foreach path [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1 -slack_max $::env(CLOSE_PORT_SETUP_PS)] {
+  set pin [get_full_name [get_property $path endpoint]]
+  if {![string match */* $pin]} continue
+  set cell [get_cells -of_objects [get_pins $pin]]
+  if {![dict exists $registers [get_full_name $cell]]} continue
+  lappend margin_clocks {*}[get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
 }
 set margin_clocks [lsort -unique $margin_clocks]
-if {![llength $margin_clocks]} { error "close_fix: no register behind flush_ready" }
-set_clock_uncertainty -setup [expr {$::env(ECO_SDC_SETUP_UNCERTAINTY_PS) + $::env(CLOSE_PORT_SETUP_PS)}] $margin_clocks
-set_clock_uncertainty -hold $::env(ECO_TILE_HOLD_UNCERTAINTY_PS) $margin_clocks
-foreach flavour $::env(ECO_SETUP_VT) { unset_dont_use *_ASAP7_75t_[string map {VT ""} $flavour] }
-set_dont_use $::env(SYNTH_DONT_USE)
-repair_timing -setup -setup_margin 0 {*}$::env(ECO_REPAIR_ARGS)
-foreach flavour $::env(ECO_SETUP_VT) { set_dont_use *_ASAP7_75t_[string map {VT ""} $flavour] }
-unset_clock_uncertainty -setup -hold $margin_clocks
-puts "close_fix: setup repaired at [llength $margin_clocks] registers behind flush_ready"
-close_summary "after the setup of the registers behind flush_ready"
+if {[llength $margin_clocks]} {
+  set_clock_uncertainty -setup [expr {$::env(ECO_SDC_SETUP_UNCERTAINTY_PS) + $::env(CLOSE_PORT_SETUP_PS)}] $margin_clocks
+  set_clock_uncertainty -hold $::env(ECO_TILE_HOLD_UNCERTAINTY_PS) $margin_clocks
+  foreach flavour $::env(ECO_SETUP_VT) { unset_dont_use *_ASAP7_75t_[string map {VT ""} $flavour] }
+  set_dont_use $::env(SYNTH_DONT_USE)
+  repair_timing -setup -setup_margin 0 {*}$::env(ECO_REPAIR_ARGS)
+  foreach flavour $::env(ECO_SETUP_VT) { set_dont_use *_ASAP7_75t_[string map {VT ""} $flavour] }
+  unset_clock_uncertainty -setup -hold $margin_clocks
+}
+puts "close_fix: setup repaired at [llength $margin_clocks] registers reached from input ports"
+close_summary "after the setup of the registers behind the input ports"
 
 # 2. the fragment valid chains
 # frag<g>_valid reaches its tile through the top's input buffer and SLVT hold buffers. Flat timing read
 # each port's paths into its tile worse than this session did, by 51.7 to 53.0 ps of setup at SS and
-# 10.0 to 10.5 ps of hold at FF, in all eight groups (flatcal-probe-01): the port budget's later
-# reference, the tile's derates that its views leave out, and the via resistance that this extraction
-# leaves out. So each tile pin needs CLOSE_TILE_SETUP_PS and CLOSE_TILE_HOLD_PS here. Each SLVT buffer
-# on the chain is taken as CLOSE_CHAIN_BUFFER_PS at SS and at FF, and each port gets the count of
-# buffers more (or hold buffers fewer, those nearest the tile) whose estimate gives it the larger of its
-# two smaller margins.
+# 10.0 to 10.5 ps of hold at FF (flatcal-probe-01, each port's own figures in CLOSE_VALID_CORRECTIONS):
+# the port budget's later reference, the tile's derates that its views leave out, and the via
+# resistance that this extraction leaves out. Each tile pin needs those figures here and
+# CLOSE_TILE_SETUP_MARGIN_PS and CLOSE_TILE_HOLD_MARGIN_PS more. A port's window between the two is
+# about 10 ps wide where its tile's clock comes late (group 2), narrower than the step of one SLVT
+# buffer, CLOSE_CHAIN_BUFFER_PS at SS and at FF, so the plans also swap buffers of the chain to LVT,
+# which costs CLOSE_CHAIN_LVT_PS. Each port takes the plan, of buffers added or hold buffers taken out
+# (those nearest the tile) and LVT swaps, whose estimate gives the larger of its two smaller margins,
+# if that is at least CLOSE_CHAIN_MIN_GAIN_PS over the chain as it is.
 lassign $::env(CLOSE_CHAIN_BUFFER_PS) step_slow step_fast
+lassign $::env(CLOSE_CHAIN_LVT_PS) lvt_slow lvt_fast
+array set correction $::env(CLOSE_VALID_CORRECTIONS)
 set chain_changes 0
 foreach port $::env(ECO_VALID_CHAIN_PORTS) {
   set net [get_nets $port]
@@ -168,38 +185,57 @@ foreach port $::env(ECO_VALID_CHAIN_PORTS) {
   if {[llength $loads] != 1 || ![string match *u_tile/frag_valid $tile_pin]} {
     error "close_fix: $port does not end its chain at a tile's frag_valid"
   }
+  if {![info exists correction($port)]} { error "close_fix: no flat-timing correction for $port" }
+  lassign $correction($port) need_setup need_hold
+  set need_setup [expr {$need_setup + $::env(CLOSE_TILE_SETUP_MARGIN_PS)}]
+  set need_hold [expr {$need_hold + $::env(CLOSE_TILE_HOLD_MARGIN_PS)}]
   set removable [lreverse [lsearch -all -inline -regexp $chain {^(hold|eco_valid_)}]]
   set setup [setup_at $tile_pin]
   set hold [hold_at $tile_pin]
-  set best_count 0
-  set best_margin [expr {min($setup - $::env(CLOSE_TILE_SETUP_PS), $hold - $::env(CLOSE_TILE_HOLD_PS))}]
-  foreach count {-3 -2 -1 1 2} {
+  set base [expr {min($setup - $need_setup, $hold - $need_hold)}]
+  set best [list $base 0 0]
+  foreach count {-3 -2 -1 0 1 2} {
     if {$count < 0 && -$count > [llength $removable]} continue
-    set margin [expr {min($setup - $count * $step_slow - $::env(CLOSE_TILE_SETUP_PS), $hold + $count * $step_fast - $::env(CLOSE_TILE_HOLD_PS))}]
-    if {$margin > $best_margin + 0.5} {
-      set best_margin $margin
-      set best_count $count
+    set slvt [expr {[llength $chain] + min($count, 0)}]
+    for {set swaps 0} {$swaps <= min(3, $slvt)} {incr swaps} {
+      if {$count == 0 && $swaps == 0} continue
+      set margin [expr {min($setup - $count * $step_slow - $swaps * $lvt_slow - $need_setup,
+                            $hold + $count * $step_fast + $swaps * $lvt_fast - $need_hold)}]
+      if {$margin >= $base + $::env(CLOSE_CHAIN_MIN_GAIN_PS) && $margin > [lindex $best 0]} { set best [list $margin $count $swaps] }
     }
   }
-  set line [format "close_fix: %s setup %.1f ps, hold %.1f ps at %s" $port $setup $hold $tile_pin]
-  if {$best_count == 0} {
+  lassign $best best_margin best_count best_swaps
+  set line [format "close_fix: %s setup %.1f ps, hold %.1f ps at %s, needs %.1f and %.1f ps" $port $setup $hold $tile_pin $need_setup $need_hold]
+  if {$best_count == 0 && $best_swaps == 0} {
     puts "$line, kept (margin [format %.1f $best_margin] ps)"
     continue
   }
+  set done {}
   if {$best_count < 0} {
-    foreach name [lrange $removable 0 [expr {-$best_count - 1}]] { remove_buffer $name }
-    set done "without [lrange $removable 0 [expr {-$best_count - 1}]]"
-  } else {
+    set gone [lrange $removable 0 [expr {-$best_count - 1}]]
+    foreach name $gone { remove_buffer $name }
+    set chain [lmap name $chain { expr {$name in $gone ? [continue] : $name} }]
+    lappend done "without $gone"
+  } elseif {$best_count > 0} {
     lassign [lower_left [lindex $chain end]] x y
     set names {}
     for {set i 0} {$i < $best_count} {incr i} {
       set driver [get_nets -of_objects [get_pins $tile_pin]]
       lappend names [add_buffer BUFx2_ASAP7_75t_SL [get_full_name $driver] $tile_pin $x $y]
     }
-    set done "with $names added"
+    lappend done "with $names added"
   }
+  # the swaps take the chain's buffers nearest the port
+  set swapped {}
+  foreach name [lrange $chain 0 [expr {$best_swaps - 1}]] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L twin]} { error "close_fix: chain buffer $name is $master, not SLVT" }
+    replace_cell [get_cells $name] $twin
+    lappend swapped $name
+  }
+  if {[llength $swapped]} { lappend done "$swapped in LVT" }
   incr chain_changes
-  puts [format "%s; %s: setup %.1f ps, hold %.1f ps (estimated margin %.1f ps)" $line $done [setup_at $tile_pin] [hold_at $tile_pin] $best_margin]
+  puts [format "%s; %s: setup %.1f ps, hold %.1f ps (estimated margin %.1f ps)" $line [join $done {, }] [setup_at $tile_pin] [hold_at $tile_pin] $best_margin]
 }
 puts "close_fix: $chain_changes fragment valid chains changed"
 close_summary "after the fragment valid chains"
@@ -209,10 +245,6 @@ close_summary "after the fragment valid chains"
 # took below zero (release-build-05). Here each register input whose hold at FF is under
 # CLOSE_HOLD_MARGIN_PS gets CLOSE_HOLD_BUFFER in front of that pin alone, up to three, while its setup
 # at SS keeps CLOSE_SETUP_MARGIN_PS, or CLOSE_PORT_SETUP_PS where its worst path starts at an input.
-set registers {}
-foreach cell [all_registers] {
-  if {[get_property $cell ref_name] ni [list $::env(TILE_CELL) $::env(BANK_CELL)]} { dict set registers [get_full_name $cell] 1 }
-}
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $::env(CLOSE_HOLD_MARGIN_PS)] {
   set pin [get_full_name [get_property $path endpoint]]

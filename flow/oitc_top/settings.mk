@@ -274,23 +274,32 @@ export ECO_MARGIN_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_REPAIR_ARGS = -max_iterations 600 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 
 # Closing ECO on the ECO's routed database (flow/oitc_top/close_fix.tcl), whose database the final
-# stage takes. Its margins: hold and setup left for the route of the changed nets, and the setup and
-# hold that flat timing needs beyond this session's figures on flush_ready's paths (32.4 ps at SS) and
-# on the fragment valid ports' paths into the tiles (53.0 ps at SS, 10.5 ps at FF), measured on
-# release-build-05 (flatcal-probe-01). An SLVT BUFx2 on a valid chain is taken as 16 ps at SS and 9 ps
-# at FF. The route keeps the wires of the changed cells' other nets, clock nets among them.
+# stage takes. Its margins: hold and setup left for the route of the changed nets; the setup that
+# flat timing needs on paths from the input ports beyond this session's figures (32.4 ps measured on
+# flush_ready's on release-build-05, flatcal-probe-01, and up to 9 ps more once a first layout of this
+# stage had repaired and routed them again, own-flat-release-04); on the fragment valid ports' paths
+# into the tiles, the differences measured for each port (setup at SS, hold at FF) and margins beyond
+# them. An SLVT BUFx2 on a valid chain is taken as 16 ps at SS and 9 ps at FF, an LVT swap of one as
+# 5 ps and 2 ps more. The route keeps the wires of every net that the stage did not change: the
+# changed cells' other nets, clock nets among them, and the kept nets with a split end, whose route
+# again on top-close-02 moved the tiles' clocks by about 4 ps.
 DB_BEFORE_FINAL = $(B)/12_close.odb
 export CLOSE_EXTRACTED = $(B)/close_extracted.spef
 # the ECO route's markers, whose nets get a guide in a reserved band and are routed again
 export CLOSE_MARKER_REPORT = $(B)/reports/eco_drc.rpt
 export CLOSE_HOLD_MARGIN_PS = 5
 export CLOSE_SETUP_MARGIN_PS = 5
-export CLOSE_PORT_SETUP_PS = 35
-export CLOSE_TILE_SETUP_PS = 55
-export CLOSE_TILE_HOLD_PS = 12.5
+export CLOSE_PORT_SETUP_PS = 45
+export CLOSE_VALID_CORRECTIONS = frag0_valid {51.9 10.5} frag1_valid {52.5 10.2} frag2_valid {51.7 10.5} \
+  frag3_valid {53.0 10.0} frag4_valid {51.7 10.5} frag5_valid {52.2 10.2} frag6_valid {51.9 10.5} frag7_valid {52.3 10.2}
+export CLOSE_TILE_SETUP_MARGIN_PS = 4
+export CLOSE_TILE_HOLD_MARGIN_PS = 3
 export CLOSE_CHAIN_BUFFER_PS = 16 9
+export CLOSE_CHAIN_LVT_PS = 5 2
+export CLOSE_CHAIN_MIN_GAIN_PS = 2
 export CLOSE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export CLOSE_ROUTE_NEIGHBOURS = 0
+export CLOSE_ROUTE_SPLIT_ENDS = 0
 
 # GDS: the kit's cells and the tile's own layout; the kit ships no layout of the banks, which stay empty
 export GDS_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -100,7 +100,7 @@ $(B)/reports/close_touched.txt: $(B)/12_close_fix.odb $(B)/12_eco.odb flow/oitc_
 $(eval $(call stamp,close_route,flow/oitc_top/eco_route.tcl flow/common/open.tcl,ROUTE_ECO_% ROUTE_FILL_CELLS ROUTE_END_ITERATION CLOSE_ROUTE_%))
 $(B)/12_close.odb: $(B)/12_close_fix.odb $(B)/reports/close_touched.txt $(B)/stamps/close_route
 	@mkdir -p $(B)/close/logs $(B)/close/reports
-	$(call openroad,close_route,flow/oitc_top/eco_route.tcl,$<,$@,B=$(B)/close ECO_TOUCHED=$(B)/reports/close_touched.txt ROUTE_ECO_DRC_REPORT=$(CLOSE_MARKER_REPORT) ROUTE_ECO_NEIGHBOURS=$(CLOSE_ROUTE_NEIGHBOURS))
+	$(call openroad,close_route,flow/oitc_top/eco_route.tcl,$<,$@,B=$(B)/close ECO_TOUCHED=$(B)/reports/close_touched.txt ROUTE_ECO_DRC_REPORT=$(CLOSE_MARKER_REPORT) ROUTE_ECO_NEIGHBOURS=$(CLOSE_ROUTE_NEIGHBOURS) ROUTE_ECO_SPLIT_ENDS=$(CLOSE_ROUTE_SPLIT_ENDS))
 
 .PHONY: close
 close: $(B)/12_close.odb
