@@ -104,13 +104,16 @@ times the virus power (own-ir-release-01), as below. The run record Releases
 Release 1.0 holds the two faults that commit ``acc1617`` repairs
 (``ahb_hreadyout`` low while ``hresetn`` is asserted, and layer 3 of a
 ``LAYERS = 3`` record written as zeros; the first is seen at the ports). The
-repaired RTL has no signed-off views yet: its last build, release-build-05,
-one ``make signoff`` from a clean checkout of commit ``1c79c7e``, gives
-``SIGNOFF PASS oitc_tile`` (tile-signoff-10) and ``SIGNOFF FAIL oitc_top``
-(top-signoff-12: hold at FF up to -4.4 ps at five register inputs near group
-0, and one router marker at group 6's tile edge; the banks lead by 57.5 to
-70.8 ps at FF, under 60 ps in group 3, lead-probe-07); its flat timing fails
-too (own-flat-release-03). The run record Releases says what ran.
+repaired RTL has no signed-off views yet. Its last build, release-build-06
+(``make signoff`` of commit ``fbde5fb`` in a copy of the build folder of
+release-build-05, the clean build of commit ``1c79c7e``, with the top's
+closing ECO added), gives ``SIGNOFF PASS oitc_tile`` (tile-signoff-11); at
+the top every check passes on its figures (top-signoff-13: setup +19.7 ps at
+SS, hold +4.6 ps at FF, no router marker), but the verdict failed on two
+stale rows of ``signoff/pending``, and flat timing fails at SS by up to 11.0
+ps (own-flat-release-04). The banks lead by 57.5 to 70.8 ps at FF, under 60
+ps in group 3 (lead-probe-07, release-build-05). The run record Releases
+says what ran.
 
 Sign-off times every mode at all three corners with 5% derates on cells and
 nets. Setup binds at the slow corner and hold at the fast one. The banks' one

@@ -7,11 +7,12 @@ its figures with those of the build before it, and lists what was not checked.
 Builds of the repaired RTL
 --------------------------
 
-No release holds the repaired RTL of commit ``acc1617`` yet. Its last build, release-build-05, is one
-``make signoff`` from a clean checkout of commit ``1c79c7e`` in an empty build folder, the run that the
-sign-off criterion asks for. It gives ``SIGNOFF PASS oitc_tile`` and ``SIGNOFF FAIL oitc_top`` (hold at
-five register inputs at FF and one router marker), so the criterion is not met. The builds before it,
-release-build-03 and -04, were one ``make signoff`` resumed across two commits in one folder.
+No release holds the repaired RTL of commit ``acc1617`` yet. Its one clean build, release-build-05, is
+one ``make signoff`` from a clean checkout of commit ``1c79c7e`` in an empty build folder, the run that
+the sign-off criterion asks for. It gives ``SIGNOFF PASS oitc_tile`` and ``SIGNOFF FAIL oitc_top`` (hold
+at five register inputs at FF and one router marker), so the criterion is not met. Release-build-06
+continues its build folder with the top's closing ECO. The builds before it, release-build-03 and -04,
+were one ``make signoff`` resumed across two commits in one folder.
 
 release-build-03
 ~~~~~~~~~~~~~~~~
@@ -171,6 +172,61 @@ now runs through in one session (4 h 20 min here); what it needs is a top that c
 first layout, which the misses above show the flow does not yet give: hold repair that reaches its
 margin, the changed clock nets and the router's last marker settled after the ECO's route on the
 routed extraction, and margins on the input ports' paths for flat timing.
+
+release-build-06
+~~~~~~~~~~~~~~~~
+
+The misses of release-build-05 lie after the ECO's route, so commit ``036f808`` adds a stage there,
+the closing ECO (``flow/oitc_top/close_fix.tcl``, ``make top-close``). It reads the ECO route's
+database with its own extraction in sign-off's functional mode at SS and FF, and with every other cell
+locked it takes out the ECO's margin hold buffers where flat timing needs the setup and hold allows,
+repairs setup on the registers that ``flush_ready`` reaches with the margin that flat timing needs,
+lengthens or shortens each fragment valid chain, buffers every register input under 5 ps of hold at
+FF in front of that pin alone, and gives the nets of the ECO route's markers a guide in a reserved
+band. The ECO route's script then routes the changed nets in a folder of its own, with every other
+wire kept. Its flat-timing margins come from two probes of release-build-05's final top: the flow's
+own session on its database (win-probe-01) and flat sessions on its sign-off outputs
+(flatcal-probe-01). Flat timing's mean clock arrival is 30.4 ps later at SS and 7.6 ps later at FF
+than sign-off's, and it reads each fragment valid port's paths into its tile 51.7 to 53.0 ps worse in
+setup and 10.0 to 10.5 ps worse in hold than the flow's session, in all eight groups, and
+``flush_ready``'s paths 32.4 ps worse in setup. The top's own register paths read the same in both.
+
+The stage was tried in ``release13-build``, a copy of release-build-05's build folder under a clone
+whose files were dated before the folder's, so that make judged every stage by its stamps:
+
+- top-close-01 took out 10 of the ECO's 24 margin hold buffers and buffered the five hold misses
+  (-4.4 ps to +7.5 ps), but the flush output registers without such a buffer stayed at 12.5 ps of
+  setup against the 35 ps needed. Its route was stopped, and the stage got a setup repair there.
+- top-close-02 repaired those registers (54 endpoints, 5 threshold swaps and 14 pin swaps). Its route
+  came down to the same two markers of ``chain_east[100]`` at group 6's tile edge and kept them for
+  three passes: the net's guide reaches the tile's west edge on M6 in a routing cell that ends 12 nm
+  short of the outline. It was stopped, and the stage got the band guides.
+- top-close-03 routed 582 nets (57 changed, 524 kept nets with a split end, the marker net) to no
+  marker in 45 min, peak 27.7 GB. Final and GDS: top-final-16.
+
+``signoff run --only timing --record`` on top-final-16 (record-top-03) passed slack in every mode and
+corner, setup +19.7 ps and hold +4.6 ps, and renewed ``runs/signoff.csv`` (setup had moved 18.5 ps,
+more than the record's 2% of the period). Commit ``fbde5fb`` holds it.
+
+``make signoff`` of commit ``fbde5fb`` in the same folder (release-build-06, 08:22 to 09:21 UTC) found
+every stage of both flows up to date, the closing ECO included:
+
+- ``SIGNOFF PASS oitc_tile`` (tile-signoff-11, the layout of tile-signoff-10).
+- ``SIGNOFF FAIL oitc_top`` (top-signoff-13), 28 checks passed. Slack and routing failed only because
+  their rows in ``signoff/pending`` had nothing under them: setup +19.7 ps at SS, hold +4.6 ps at FF,
+  no router marker. DRC, LVS, gate-level simulation (24 of 24), IR drop (9.47 mV), clocks and the
+  record passed.
+- Flat timing failed at SS in func and mbist (own-flat-release-04): -11.0 ps from ``scan_in[35]`` to
+  group 1's ``chain_data_in[16]`` (a long scan input wire that no margin covered; sign-off +19.7 ps),
+  -6.4 ps on ``flush_ready``'s paths (the repair's gain came out 9 ps short once its nets were routed
+  again) and -3.1 ps from ``frag2_valid`` into group 2's tile. Hold passed at FF, +5.5 ps.
+- Scan shift of both levels, the reset simulation, the reserved M6 check and the IR report (7.43 mV
+  of margin) passed.
+
+Flat probes on these outputs (flat13) showed every valid port's setup into its tile about 4 ps worse
+than release-build-05's flat sessions read the same chains, unchanged ones included, and their hold
+about 5 ps better, as if the tiles' clocks had moved. The likeliest cause is the route of the 524
+split-end nets again; it was not traced net by net.
 
 Release 1.0
 -----------

@@ -281,8 +281,9 @@ export ECO_REPAIR_ARGS = -max_iterations 600 -skip_buffer_removal -skip_bufferin
 # into the tiles, the differences measured for each port (setup at SS, hold at FF) and margins beyond
 # them. An SLVT BUFx2 on a valid chain is taken as 16 ps at SS and 9 ps at FF, an LVT swap of one as
 # 5 ps and 2 ps more. The route keeps the wires of every net that the stage did not change: the
-# changed cells' other nets, clock nets among them, and the kept nets with a split end, whose route
-# again on top-close-02 moved the tiles' clocks by about 4 ps.
+# changed cells' other nets, clock nets among them, and the kept nets with a split end: after a
+# route of 524 of them again (top-close-03), flat timing read every valid port about 4 ps worse in
+# setup and 5 ps better in hold, unchanged chains too (not traced net by net).
 DB_BEFORE_FINAL = $(B)/12_close.odb
 export CLOSE_EXTRACTED = $(B)/close_extracted.spef
 # the ECO route's markers, whose nets get a guide in a reserved band and are routed again

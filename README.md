@@ -26,27 +26,30 @@ one chain bus net (`chain_east[209]`) leaves the bands in M7 steps, and
 The RTL was repaired at commit `acc1617`: `ahb_hreadyout` is high while
 `hresetn` is asserted, and a tile built with `LAYERS = 3` writes layer 3 of
 its records as an empty layer. The repaired RTL's layout is not yet signed
-off. Its last build, release-build-05, is one `make signoff` from a clean
-checkout of commit `1c79c7e` in an empty build folder (4 h 20 min, no
-restart; see `runs/release.rst`). It gives `SIGNOFF PASS oitc_tile`
-(tile-signoff-10, setup +8.0 ps at SS, hold +8.1 ps at FF) and `SIGNOFF FAIL
-oitc_top` (top-signoff-12). The top fails two checks: slack, where hold at FF
-misses by up to 4.4 ps at five register inputs near group 0 (four of them
-behind a clock leaf that the ECO's clock-slew step resized and split, and
-whose route afterwards added 6 ps; sink60-probe-01), and routing, on one M6
-spacing marker that the ECO's route left at group 6's tile edge. Setup is
-+6.4 ps at SS; its other 28 checks pass, among them DRC, LVS, IR drop
-(1.35%), clocks, gate-level simulation and the record. Of the project's own
-checks, flat timing fails (setup -20.5 ps at SS on `flush_ready`'s paths,
--14.2 ps into the tiles; hold -4.7 ps at FF into group 7's tile;
-own-flat-release-03), and scan shift of both levels, the reset simulation,
-the reserved M6 check and the IR report pass. The ECO of commit `1c79c7e`
-closed the bank inputs' hold that failed the build before (release-build-04,
--6.5 ps): no bank input has under 8 ps of hold at FF (bankhold-probe-02),
-and the banks lead their tile's registers by 57.5 to 70.8 ps at FF and 113.8
-to 132.3 ps at SS, under the specification's 60 ps only in group 3
-(lead-probe-07). No release holds the repaired RTL; the west end of this
-build's final top is `doc/images/oitc_top_west_build05.png`. The rest of
+off. Its one clean `make signoff`, release-build-05 (commit `1c79c7e`, empty
+build folder, 4 h 20 min), gave `SIGNOFF PASS oitc_tile` and failed the top
+on hold at five register inputs (-4.4 ps at FF) and one router marker, with
+flat timing 20.5 ps short of setup. The top's flow now ends with a closing
+ECO after the ECO's route (`make top-close`, `flow/oitc_top/close_fix.tcl`),
+which repairs those misses on the routed extraction and routes only what it
+changed. Its last build, release-build-06, is `make signoff` of commit
+`fbde5fb` in a copy of release-build-05's build folder, where make kept every
+stage up to the ECO's route by its stamps (`runs/release.rst`). It gives
+`SIGNOFF PASS oitc_tile` (tile-signoff-11) and, at the top, every check
+passes on its figures (setup +19.7 ps at SS, hold +4.6 ps at FF, no router
+marker, DRC, LVS, IR drop 1.35%, gate-level simulation, record), but the
+verdict is `SIGNOFF FAIL oitc_top` (top-signoff-13) because `signoff/pending`
+still held rows for slack and routing, under which nothing failed. Of the
+project's own checks, flat timing fails at SS (-11.0 ps from `scan_in[35]`,
+-6.4 ps on `flush_ready`'s paths, -3.1 ps into group 2's tile;
+own-flat-release-04), and scan shift of both levels, the reset simulation,
+the reserved M6 check and the IR report pass. The banks lead their tile's
+registers by 57.5 to 70.8 ps at FF, under the specification's 60 ps only in
+group 3 (lead-probe-07, on release-build-05; the closing ECO does not touch
+the banks' clocks). No release holds the repaired RTL; the west end of the
+final top is `doc/images/oitc_top_west_build06.png`, and group 6, whose chain
+bus net `chain_east[100]` now crosses the tile in a reserved band,
+`doc/images/oitc_top_group6_build06.png`. The rest of
 this section and the table below are of the layouts of the RTL before the
 repair.
 
@@ -177,6 +180,12 @@ Closed:
   SLVT, with a hold buffer in front of each such register that has little
   hold and much setup (commit `0fc3c17`; -1.9 ps of hold without those
   buffers, top-signoff-08);
+- the repaired top's sign-off misses of release-build-05 (hold at five
+  register inputs, the M6 marker at group 6's tile edge): the closing ECO
+  buffers each register input under 5 ps of hold at FF and routes the
+  marker's net in a reserved band, and in release-build-06 the top's slack
+  (setup +19.7 ps, hold +4.6 ps) and routing (no marker) pass on their
+  figures (top-signoff-13);
 - flat timing across the hierarchy in every mode at SS and FF
   (own-flat-routed-07): the fragment valid ports' buffer chains are SLVT,
   whose SS to FF ratio fits the window between hold at FF and setup at SS
@@ -221,26 +230,24 @@ Closed:
   (handoff-release-01). The build was resumed across two commits (see Open).
 
 Open:
-- the repaired RTL's top: `SIGNOFF FAIL oitc_top` in release-build-05 on
-  hold at five register inputs (-4.4 ps at FF) and on one router marker, with
-  the banks' lead under the specification's 60 ps at FF in group 3 (no plan
-  of the ECO reaches it there) and `flush_ready` short of the review's 20 ps
-  of setup; flat timing fails there (-20.5 ps of setup at SS on
-  `flush_ready`'s paths and -14.2 ps into the tiles, -4.7 ps of hold at FF
-  into group 7's tile). Flat timing takes the port budgets from a register
-  about 31 ps later at SS than sign-off does, since its mean arrival counts
-  the tiles' registers, and the ECO keeps less margin than that on the input
-  ports' paths; the ECO's hold repair stops under its 8 ps margin on some
-  paths, the clock nets that it changes come out later once routed, and
-  `ECO_VALID_CHAIN_ADD` still holds counts fixed on an earlier layout. What
-  remains is a stage after the ECO's route that repairs the last misses and
-  markers on the routed extraction, and margins on the input ports' paths
-  for flat timing;
+- the repaired RTL's top: in release-build-06 it passes every sign-off
+  check on its figures but fails the verdict on two stale pending rows, and
+  flat timing fails at SS (-11.0 ps on `scan_in[35]`'s long scan input wire,
+  -6.4 ps on `flush_ready`'s paths, -3.1 ps into group 2's tile). Flat timing
+  takes the port budgets from a mean clock arrival 30.4 ps later at SS than
+  sign-off's, since it counts the tiles' registers, and reads the valid
+  ports' paths into the tiles 52 to 53 ps worse in setup (flatcal-probe-01);
+  the closing ECO's margins come from those figures, and its layout moved
+  them by a few picoseconds more. The banks' lead is under the
+  specification's 60 ps at FF in group 3 (no plan of the ECO reaches it
+  there);
 - the sign-off criterion: release-build-05 is the single `make signoff`
   from a clean checkout of one commit that it asks for, and does not meet it
-  (above); release-build-03 and -04, and the release 1.0 build (begun on
-  commit `4d783a5`, resumed on commit `d57b6e0` in the same folder), were
-  resumed across two commits and are misses of it too (`runs/release.rst`);
+  (above); release-build-06 continued release-build-05's build folder with
+  a later commit, as did release-build-03 and -04 and the release 1.0 build
+  (begun on commit `4d783a5`, resumed on commit `d57b6e0`), so none of them
+  is that run (`runs/release.rst`). The closing ECO has not yet run on a
+  layout other than release-build-05's;
 - the ECO's repairs time the nets that they change without wire parasitics
   (EST-0027), which is why each class above was judged again after routing.
   Reading the extraction over a placement estimate keeps every kept net's
@@ -257,7 +264,7 @@ Open:
   tile repeated exactly; the cause was not found.
 
 `signoff/pending` lists each check that the last build fails, with its
-figure: the top's slack and routing, and the project's flat timing.
+figure: the project's flat timing.
 
 ## Use
 
