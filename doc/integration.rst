@@ -104,16 +104,15 @@ times the virus power (own-ir-release-01), as below. The run record Releases
 Release 1.0 holds the two faults that commit ``acc1617`` repairs
 (``ahb_hreadyout`` low while ``hresetn`` is asserted, and layer 3 of a
 ``LAYERS = 3`` record written as zeros; the first is seen at the ports). The
-repaired RTL has no signed-off views yet. Its last build, release-build-06
-(``make signoff`` of commit ``fbde5fb`` in a copy of the build folder of
+repaired RTL has no signed-off views yet. Its last build, release-build-07
+(``make signoff`` of commit ``e98453b`` in a copy of the build folder of
 release-build-05, the clean build of commit ``1c79c7e``, with the top's
-closing ECO added), gives ``SIGNOFF PASS oitc_tile`` (tile-signoff-11); at
-the top every check passes on its figures (top-signoff-13: setup +19.7 ps at
-SS, hold +4.6 ps at FF, no router marker), but the verdict failed on two
-stale rows of ``signoff/pending``, and flat timing fails at SS by up to 11.0
-ps (own-flat-release-04). The banks lead by 57.5 to 70.8 ps at FF, under 60
-ps in group 3 (lead-probe-07, release-build-05). The run record Releases
-says what ran.
+closing ECO added), gives ``SIGNOFF PASS oitc_tile`` (tile-signoff-12) and
+``SIGNOFF PASS oitc_top`` (top-signoff-14: setup +28.5 ps at SS, hold +5.5
+ps at FF), but flat timing fails at SS by 4.9 ps on ``flush_ready``'s paths
+(own-flat-release-05), and the build is not a clean one. The banks lead by
+57.5 to 70.8 ps at FF, under 60 ps in group 3 (lead-probe-07,
+release-build-05). The run record Releases says what ran.
 
 Sign-off times every mode at all three corners with 5% derates on cells and
 nets. Setup binds at the slow corner and hold at the fast one. The banks' one

@@ -11,7 +11,8 @@ No release holds the repaired RTL of commit ``acc1617`` yet. Its one clean build
 one ``make signoff`` from a clean checkout of commit ``1c79c7e`` in an empty build folder, the run that
 the sign-off criterion asks for. It gives ``SIGNOFF PASS oitc_tile`` and ``SIGNOFF FAIL oitc_top`` (hold
 at five register inputs at FF and one router marker), so the criterion is not met. Release-build-06
-continues its build folder with the top's closing ECO. The builds before it, release-build-03 and -04,
+and -07 continue its build folder with the top's closing ECO; release-build-07 gives ``SIGNOFF PASS``
+at both levels, and flat timing still misses by 4.9 ps. The builds before it, release-build-03 and -04,
 were one ``make signoff`` resumed across two commits in one folder.
 
 release-build-03
@@ -227,6 +228,42 @@ Flat probes on these outputs (flat13) showed every valid port's setup into its t
 than release-build-05's flat sessions read the same chains, unchanged ones included, and their hold
 about 5 ps better, as if the tiles' clocks had moved. The likeliest cause is the route of the 524
 split-end nets again; it was not traced net by net.
+
+release-build-07
+~~~~~~~~~~~~~~~~
+
+Commit ``e98453b`` widens the closing ECO's margins from those figures: every register that an input
+port reaches under ``CLOSE_PORT_SETUP_PS`` (now 45 ps) gets it in the setup repair, each valid port is
+held to its own flat-timing figures with margins of 4 ps (setup) and 3 ps (hold), its plans may also
+swap chain buffers to LVT, and the close route keeps the split-end nets' wires. The stale pending rows
+were removed. ``make signoff`` of that commit in the same folder (release-build-07, 09:25 to 11:03 UTC)
+reran the closing ECO, final and GDS:
+
+- top-close-04: 15 margin hold buffers taken out, 104 registers repaired (16 cells resized, 5 of them
+  larger, and 14 pin swaps), the valid chains of groups 1, 2, 4, 5, 6 and 7 changed (group 2 two hold
+  buffers fewer and two in LVT), 8 hold buffers; four resized cells moved. Its route of 85 nets stopped
+  once on DRT-1231 (a FIFO register's scan enable pin) and ran again with that register's nets
+  unwired; it went 697, 419, 406 and then 278 markers for 37 passes (39 min). Sign-off's routing, DRC
+  and LVS checks find none of those markers on the final database (0 violations, 0 shorts); why the
+  router reports them was not found.
+- ``SIGNOFF PASS oitc_tile`` (tile-signoff-12) and ``SIGNOFF PASS oitc_top`` (top-signoff-14, 30 checks
+  passed, lock and record included): setup +28.5 ps at SS, hold +5.5 ps at FF, power 234.26 mW, IR drop
+  9.47 mV.
+- Flat timing fails at SS in func and mbist by 4.9 ps, on ``flush_ready``'s paths only (TNS -63.7 ps;
+  own-flat-release-05); sign-off reads the worst of them, ``flush_data[78]``, at +28.5 ps. Into the
+  tiles it passes with +4.3 ps of setup and +7.0 ps of hold, and hold at FF with +5.5 ps.
+- Scan shift of both levels, the reset simulation, the reserved M6 check and the IR report (7.43 mV of
+  margin) pass.
+
+So both levels of the repaired RTL pass sign-off on this layout, and the design is still not signed
+off: flat timing misses by 4.9 ps, and this build continued release-build-05's folder, so it is not
+the single clean ``make signoff`` that the criterion asks for. The flow's session had read the
+repaired ``flush_ready`` registers at 46.4 ps or more before their nets were routed again, 18 ps more
+than sign-off found once they were: the repair's own reading, not only flat timing's offset, sets
+what margin it needs. Two things are left for the next build: a setup repair on those registers that
+keeps each cell's footprint (``repair_timing -match_cell_footprint``), so that no cell moves and the
+route keeps every other wire, and a margin taken from the routed result rather than the session's
+estimate. The closing ECO has run only on release-build-05's layout.
 
 Release 1.0
 -----------

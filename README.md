@@ -32,23 +32,24 @@ on hold at five register inputs (-4.4 ps at FF) and one router marker, with
 flat timing 20.5 ps short of setup. The top's flow now ends with a closing
 ECO after the ECO's route (`make top-close`, `flow/oitc_top/close_fix.tcl`),
 which repairs those misses on the routed extraction and routes only what it
-changed. Its last build, release-build-06, is `make signoff` of commit
-`fbde5fb` in a copy of release-build-05's build folder, where make kept every
-stage up to the ECO's route by its stamps (`runs/release.rst`). It gives
-`SIGNOFF PASS oitc_tile` (tile-signoff-11) and, at the top, every check
-passes on its figures (setup +19.7 ps at SS, hold +4.6 ps at FF, no router
-marker, DRC, LVS, IR drop 1.35%, gate-level simulation, record), but the
-verdict is `SIGNOFF FAIL oitc_top` (top-signoff-13) because `signoff/pending`
-still held rows for slack and routing, under which nothing failed. Of the
-project's own checks, flat timing fails at SS (-11.0 ps from `scan_in[35]`,
--6.4 ps on `flush_ready`'s paths, -3.1 ps into group 2's tile;
-own-flat-release-04), and scan shift of both levels, the reset simulation,
-the reserved M6 check and the IR report pass. The banks lead their tile's
+changed. Its last build, release-build-07, is `make signoff` of commit
+`e98453b` in a copy of release-build-05's build folder, where make kept every
+stage up to the ECO's route by its stamps and ran the closing ECO, final and
+GDS (`runs/release.rst`). It gives `SIGNOFF PASS oitc_tile` (tile-signoff-12)
+and `SIGNOFF PASS oitc_top` (top-signoff-14: setup +28.5 ps at SS, hold +5.5
+ps at FF, no routing violation, DRC, LVS, IR drop 1.35%, gate-level
+simulation, record). Of the project's own checks, flat timing fails at SS by
+4.9 ps on `flush_ready`'s paths (own-flat-release-05; +4.3 ps of setup and
++7.0 ps of hold into the tiles), and scan shift of both levels, the reset
+simulation, the reserved M6 check and the IR report pass. So the design is
+not signed off: flat timing misses, and the build is not the single clean
+`make signoff` that the criterion asks for. The banks lead their tile's
 registers by 57.5 to 70.8 ps at FF, under the specification's 60 ps only in
 group 3 (lead-probe-07, on release-build-05; the closing ECO does not touch
-the banks' clocks). No release holds the repaired RTL; the west end of the
-final top is `doc/images/oitc_top_west_build06.png`, and group 6, whose chain
-bus net `chain_east[100]` now crosses the tile in a reserved band,
+the banks' clocks). No release holds the repaired RTL. The west end of the
+final top of release-build-06, the closing ECO's first layout, is
+`doc/images/oitc_top_west_build06.png`, and its group 6, whose chain bus net
+`chain_east[100]` now crosses the tile in a reserved band,
 `doc/images/oitc_top_group6_build06.png`. The rest of
 this section and the table below are of the layouts of the RTL before the
 repair.
@@ -183,9 +184,9 @@ Closed:
 - the repaired top's sign-off misses of release-build-05 (hold at five
   register inputs, the M6 marker at group 6's tile edge): the closing ECO
   buffers each register input under 5 ps of hold at FF and routes the
-  marker's net in a reserved band, and in release-build-06 the top's slack
-  (setup +19.7 ps, hold +4.6 ps) and routing (no marker) pass on their
-  figures (top-signoff-13);
+  marker's net in a reserved band: the top's sign-off passes in
+  release-build-07 (top-signoff-14), as slack and routing did on their
+  figures in release-build-06 (top-signoff-13);
 - flat timing across the hierarchy in every mode at SS and FF
   (own-flat-routed-07): the fragment valid ports' buffer chains are SLVT,
   whose SS to FF ratio fits the window between hold at FF and setup at SS
@@ -230,21 +231,18 @@ Closed:
   (handoff-release-01). The build was resumed across two commits (see Open).
 
 Open:
-- the repaired RTL's top: in release-build-06 it passes every sign-off
-  check on its figures but fails the verdict on two stale pending rows, and
-  flat timing fails at SS (-11.0 ps on `scan_in[35]`'s long scan input wire,
-  -6.4 ps on `flush_ready`'s paths, -3.1 ps into group 2's tile). Flat timing
+- the repaired RTL's flat timing: in release-build-07 it fails at SS by 4.9
+  ps on `flush_ready`'s paths, which sign-off reads at +28.5 ps. Flat timing
   takes the port budgets from a mean clock arrival 30.4 ps later at SS than
-  sign-off's, since it counts the tiles' registers, and reads the valid
-  ports' paths into the tiles 52 to 53 ps worse in setup (flatcal-probe-01);
-  the closing ECO's margins come from those figures, and its layout moved
-  them by a few picoseconds more. The banks' lead is under the
-  specification's 60 ps at FF in group 3 (no plan of the ECO reaches it
-  there);
+  sign-off's, since it counts the tiles' registers (flatcal-probe-01), and
+  the closing ECO's setup repair read those registers 18 ps better before
+  their nets were routed again than sign-off did after. The banks' lead is
+  under the specification's 60 ps at FF in group 3 (no plan of the ECO
+  reaches it there);
 - the sign-off criterion: release-build-05 is the single `make signoff`
   from a clean checkout of one commit that it asks for, and does not meet it
-  (above); release-build-06 continued release-build-05's build folder with
-  a later commit, as did release-build-03 and -04 and the release 1.0 build
+  (above); release-build-06 and -07 continued release-build-05's build
+  folder with later commits, as did release-build-03 and -04 and the release 1.0 build
   (begun on commit `4d783a5`, resumed on commit `d57b6e0`), so none of them
   is that run (`runs/release.rst`). The closing ECO has not yet run on a
   layout other than release-build-05's;
