@@ -273,8 +273,8 @@ export ECO_MARGIN_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 # (RSZ-0074), so setup is repaired by sizing, threshold swaps and pin swaps only.
 export ECO_REPAIR_ARGS = -max_iterations 600 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 
-# Closing ECO on the ECO's routed database (flow/oitc_top/close_fix.tcl), whose database the final
-# stage takes. Its margins: hold and setup left for the route of the changed nets; the setup that
+# Closing ECO on the ECO's routed database (flow/oitc_top/close_fix.tcl), whose routed database the
+# threshold pass below takes. Its margins: hold and setup left for the route of the changed nets; the setup that
 # flat timing needs on paths from the input ports beyond this session's figures (32.4 ps measured on
 # flush_ready's on release-build-05, flatcal-probe-01, and up to 9 ps more once a first layout of this
 # stage had repaired and routed them again, own-flat-release-04); on the fragment valid ports' paths
@@ -284,7 +284,6 @@ export ECO_REPAIR_ARGS = -max_iterations 600 -skip_buffer_removal -skip_bufferin
 # changed cells' other nets, clock nets among them, and the kept nets with a split end: after a
 # route of 524 of them again (top-close-03), flat timing read every valid port about 4 ps worse in
 # setup and 5 ps better in hold, unchanged chains too (not traced net by net).
-DB_BEFORE_FINAL = $(B)/12_close.odb
 export CLOSE_EXTRACTED = $(B)/close_extracted.spef
 # the ECO route's markers, whose nets get a guide in a reserved band and are routed again
 export CLOSE_MARKER_REPORT = $(B)/reports/eco_drc.rpt
@@ -301,6 +300,17 @@ export CLOSE_CHAIN_MIN_GAIN_PS = 2
 export CLOSE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export CLOSE_ROUTE_NEIGHBOURS = 0
 export CLOSE_ROUTE_SPLIT_ENDS = 0
+
+# Threshold pass on the closing ECO's routed database (flow/oitc_top/close_vt.tcl), whose database the
+# final stage takes: the setup that flat timing needs on paths from the input ports, read on the
+# routed wires' own extraction, so that no route's change of wire comes after it. On release-build-07
+# flat timing read flush_ready's worst path 33.6 ps worse than this session did (flush_data[78]: 28.7 ps
+# here, -4.9 ps there). The swaps took it to 39.1 ps of the 45 asked for, and flat timing of the
+# swapped netlist on sign-off's parasitics then read +5.4 ps (vt-close-trial-01).
+DB_BEFORE_FINAL = $(B)/12_close_vt.odb
+export VT_CLOSE_EXTRACTED = $(B)/vt_close_extracted.spef
+export VT_CLOSE_PORT_SETUP_PS = 45
+export VT_CLOSE_ITERATIONS = 300
 
 # GDS: the kit's cells and the tile's own layout; the kit ships no layout of the banks, which stay empty
 export GDS_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -1,6 +1,6 @@
 TOP = $(MAKE) --no-print-directory -f flow/common/stages.mk -f flow/oitc_top/stages.mk LEVEL=oitc_top
 TOP_BUILD = build/oitc_top
-TOP_STAGES = synth floorplan pins grid scan gplace stitch place cts grt route eco-func eco-shift eco close final gds
+TOP_STAGES = synth floorplan pins grid scan gplace stitch place cts grt route eco-func eco-shift eco close close-vt final gds
 
 .PHONY: $(TOP_STAGES:%=top-%) top-check top-floorplan-check top-timing top-bumps top-early top-early-synth
 
