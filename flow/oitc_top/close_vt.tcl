@@ -4,6 +4,10 @@
 # footprint, pins and place, so no wire changes and the extraction read here is the one that the
 # final stage repeats; this pass needs no route. Any other change of a cell stops the stage.
 # A swap that takes a register input under CLOSE_HOLD_MARGIN_PS of hold at FF is taken back.
+# The session writes its swaps, not a database: the resizer reports each swap to the global router,
+# which then drops the swapped cells' wires (98 nets open at sign-off on a first trial), so
+# flow/oitc_top/close_vt_apply.py makes the swaps on the routed database by the database's own
+# master swap, which keeps them.
 source flow/common/open_corners.tcl
 set block [ord::get_db_block]
 set reports $::env(B)/reports
@@ -136,4 +140,8 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 -digits 1 -format end \
     >> $reports/close_vt_$corner.txt
 }
-write_db $::env(OUT_DB)
+set file [open $::env(VT_CLOSE_SWAPS) w]
+foreach name [lsort [dict keys $swapped]] {
+  puts $file "$name [dict get $swapped $name] [[[$block findInst $name] getMaster] getName]"
+}
+close $file

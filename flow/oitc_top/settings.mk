@@ -309,6 +309,7 @@ export CLOSE_ROUTE_SPLIT_ENDS = 0
 # swapped netlist on sign-off's parasitics then read +5.4 ps (vt-close-trial-01).
 DB_BEFORE_FINAL = $(B)/12_close_vt.odb
 export VT_CLOSE_EXTRACTED = $(B)/vt_close_extracted.spef
+export VT_CLOSE_SWAPS = $(B)/reports/close_vt_swaps.txt
 export VT_CLOSE_PORT_SETUP_PS = 45
 export VT_CLOSE_ITERATIONS = 300
 

@@ -106,7 +106,8 @@ $(B)/12_close.odb: $(B)/12_close_fix.odb $(B)/reports/close_touched.txt $(B)/sta
 close: $(B)/12_close.odb
 
 # The closing ECO's threshold pass on its routed database (flow/oitc_top/close_vt.tcl): the routed
-# database's extraction, made as the ECO's is, and threshold swaps that need no route.
+# database's extraction, made as the ECO's is, the session that chooses threshold swaps, and the swaps
+# made on the routed database (flow/oitc_top/close_vt_apply.py), which need no route.
 $(eval $(call stamp,vt_close_extract,flow/oitc_top/eco_extract.tcl flow/common/open.tcl,ECO_EXTRACT_%))
 $(VT_CLOSE_EXTRACTED): $(B)/12_close.odb $(B)/stamps/vt_close_extract
 	@mkdir -p $(B)/logs
@@ -115,8 +116,12 @@ $(VT_CLOSE_EXTRACTED): $(B)/12_close.odb $(B)/stamps/vt_close_extract
 	@if grep -q "^\[ERROR" $(B)/logs/vt_close_extract.log; then grep "^\[ERROR" $(B)/logs/vt_close_extract.log; exit 1; fi
 
 $(eval $(call stamp,close_vt,flow/oitc_top/close_vt.tcl flow/common/open_corners.tcl $(SDC_FILES) $(ECO_FUNC_SDC),VT_CLOSE_% CLOSE_HOLD_MARGIN_PS ECO_SETUP_VT ECO_SDC_SETUP_UNCERTAINTY_PS ECO_TILE_HOLD_UNCERTAINTY_PS SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS PLACE_VT))
-$(B)/12_close_vt.odb: $(B)/12_close.odb $(VT_CLOSE_EXTRACTED) $(B)/stamps/close_vt $(FAST_LIBS) $(MACRO_LIBS_FAST)
-	$(call openroad,close_vt,flow/oitc_top/close_vt.tcl,$<,$@)
+$(VT_CLOSE_SWAPS): $(B)/12_close.odb $(VT_CLOSE_EXTRACTED) $(B)/stamps/close_vt $(FAST_LIBS) $(MACRO_LIBS_FAST)
+	$(call openroad,close_vt,flow/oitc_top/close_vt.tcl,$<,)
+
+$(B)/12_close_vt.odb: $(B)/12_close.odb $(VT_CLOSE_SWAPS) flow/oitc_top/close_vt_apply.py
+	$(call openroad,close_vt_apply,flow/oitc_top/close_vt_apply.py,$<,$@,SWAPS=$(VT_CLOSE_SWAPS))
+	@grep close_vt_apply: $(B)/logs/close_vt_apply.log
 
 .PHONY: close-vt
 close-vt: $(B)/12_close_vt.odb
