@@ -104,15 +104,16 @@ times the virus power (own-ir-release-01), as below. The run record Releases
 Release 1.0 holds the two faults that commit ``acc1617`` repairs
 (``ahb_hreadyout`` low while ``hresetn`` is asserted, and layer 3 of a
 ``LAYERS = 3`` record written as zeros; the first is seen at the ports). The
-repaired RTL has no signed-off views yet. Its last build, release-build-07
-(``make signoff`` of commit ``e98453b`` in a copy of the build folder of
-release-build-05, the clean build of commit ``1c79c7e``, with the top's
-closing ECO added), gives ``SIGNOFF PASS oitc_tile`` (tile-signoff-12) and
-``SIGNOFF PASS oitc_top`` (top-signoff-14: setup +28.5 ps at SS, hold +5.5
-ps at FF), but flat timing fails at SS by 4.9 ps on ``flush_ready``'s paths
-(own-flat-release-05), and the build is not a clean one. The banks lead by
-57.5 to 70.8 ps at FF, under 60 ps in group 3 (lead-probe-07,
-release-build-05). The run record Releases says what ran.
+repaired RTL's last build is release-build-09 (``make signoff`` of commit
+``36a7307`` in a copy of the build folder of release-build-05, the clean build
+of commit ``1c79c7e``, with the top's closing ECO and its threshold pass
+added), which gives ``SIGNOFF PASS oitc_tile`` (tile-signoff-14) and ``SIGNOFF
+PASS oitc_top`` (top-signoff-16: setup +33.7 ps at SS, hold +5.5 ps at FF),
+and flat timing passes in every mode at SS and FF (setup +4.3 ps, hold +5.5
+ps, own-flat-release-06). The build is not a clean one, no release holds it,
+and ``make handoff`` was not run on it. The banks lead by 57.5 to 70.8 ps at
+FF, under 60 ps in group 3 (lead-probe-07, release-build-05). The run record
+Releases says what ran.
 
 Sign-off times every mode at all three corners with 5% derates on cells and
 nets. Setup binds at the slow corner and hold at the fast one. The banks' one

@@ -11,9 +11,10 @@ No release holds the repaired RTL of commit ``acc1617`` yet. Its one clean build
 one ``make signoff`` from a clean checkout of commit ``1c79c7e`` in an empty build folder, the run that
 the sign-off criterion asks for. It gives ``SIGNOFF PASS oitc_tile`` and ``SIGNOFF FAIL oitc_top`` (hold
 at five register inputs at FF and one router marker), so the criterion is not met. Release-build-06
-and -07 continue its build folder with the top's closing ECO; release-build-07 gives ``SIGNOFF PASS``
-at both levels, and flat timing still misses by 4.9 ps. The builds before it, release-build-03 and -04,
-were one ``make signoff`` resumed across two commits in one folder.
+to -09 continue its build folder with the top's closing ECO and, from release-build-08, its threshold
+pass. Release-build-09 gives ``SIGNOFF PASS`` at both levels, and every project check passes on it,
+flat timing included; it is not a clean build. The builds before release-build-05, release-build-03
+and -04, were one ``make signoff`` resumed across two commits in one folder.
 
 release-build-03
 ~~~~~~~~~~~~~~~~
@@ -264,6 +265,78 @@ what margin it needs. Two things are left for the next build: a setup repair on 
 keeps each cell's footprint (``repair_timing -match_cell_footprint``), so that no cell moves and the
 route keeps every other wire, and a margin taken from the routed result rather than the session's
 estimate. The closing ECO has run only on release-build-05's layout.
+
+release-build-08
+~~~~~~~~~~~~~~~~
+
+Flat timing of release-build-07 read ``flush_ready``'s worst path 33.6 ps worse than the flow's own
+session on its final database did (``flush_data[78]``: 28.7 ps in the session, 28.5 ps at sign-off,
+-4.9 ps flat). The closing ECO's repair had read those registers 18 ps better than sign-off found
+after their route, since it resizes cells whose wires then change. Commit ``52aa6bc`` adds a threshold
+pass after the closing ECO's route (``flow/oitc_top/close_vt.tcl``): on the routed database and its
+own extraction, every register that an input port reaches under 45 ps of setup gets it by threshold
+swaps alone (``repair_timing -sequence vt_swap``), which keep each cell's footprint and pins, so no
+wire changes after the figures are read. On release-build-07's database it made 32 swaps (17
+``AO21x1`` from LVT to SLVT in front of the flush output registers, buffers and the credit logic) and
+took ``flush_data[78]`` from 28.7 to 39.1 ps; flat timing of sign-off's netlist with those swaps, on
+top-signoff-14's parasitics, then passed (vt-close-trial-01):
+
+=============================== ========================== ==========================
+flat timing at SS, func         release-build-07            with the 32 swaps
+=============================== ========================== ==========================
+``flush_ready`` to flush_data    -4.9 ps                     +5.4 ps
+worst path into the tiles        +4.3 ps                     +4.3 ps
+hold at FF                       +5.5 ps                     +5.5 ps
+=============================== ========================== ==========================
+
+``make signoff`` of that commit ran in release15-build, a copy of release-build-07's folder under a
+clone whose files were dated before it, from 12:09 UTC (release-build-08). It made the same 32 swaps
+(top-close-vt-01), and the top's sign-off (top-signoff-15) failed routing, LVS and parasitics on 98
+open nets, exactly the nets on the swapped cells::
+
+    fail opens: 98 of 44292 signal nets open: _00730_ (_23525_/A on M1 at 30.915 2.010 um does not reach _18156_/A), ...
+
+The resizer tells the global router of each swap, and the router then drops the wires of every net
+on the swapped cell. Commit ``36a7307`` keeps the session for the choice of swaps only: it writes them
+to a list, and ``flow/oitc_top/close_vt_apply.py`` makes them on the routed database with the
+database's own master swap, which keeps the wires, and stops on a net that loses its wire or a swap
+that is not one of flavour alone (seen to stop on ``AO22x1`` LVT to ``AO22x2`` SLVT). The run was
+stopped during the top's DRC step. Before it, a dry run (``make -n signoff``) had started the sign-off
+steps of ``scripts/signoff_all.sh`` on release-build-07's outputs, since make runs a recipe that calls
+make even then; it was stopped after half an hour.
+
+release-build-09
+~~~~~~~~~~~~~~~~
+
+``make signoff`` of commit ``36a7307`` in the same folder, 12:53 to 13:54 UTC. Make kept every stage up
+to the closing ECO's route and its extraction by their stamps, and ran the threshold pass, its swaps,
+final and GDS:
+
+- top-close-vt-02: the same 32 swaps; 98 nets on the swapped cells keep their wires.
+- ``SIGNOFF PASS oitc_tile`` (tile-signoff-14, the layout of tile-signoff-10) and ``SIGNOFF PASS
+  oitc_top`` (top-signoff-16, 30 checks passed, lock and record included): setup +33.7 ps at SS,
+  ``flush_ready`` to ``flush_data[78]`` +38.8 ps, hold +5.5 ps at FF, no router marker, DRC and LVS
+  clean, power 234.26 mW, IR drop 9.47 mV.
+- Flat timing passes in every mode at SS and FF (own-flat-release-06): setup +4.3 ps at SS into group
+  0's tile, +5.4 ps on ``flush_ready``'s paths, hold +5.5 ps at FF and +7.0 ps into the tiles.
+- Scan shift of both levels (37 chains of the top, 4 of the tile), the reset simulation, the reserved
+  M6 check and the IR report (7.43 mV of margin, group 5 on VDD) pass.
+
+=============================== ========================== ==========================
+figure                          release-build-07            release-build-09
+=============================== ========================== ==========================
+top setup at SS (sign-off)       +28.5 ps                    +33.7 ps
+``flush_ready`` at SS, sign-off  +28.5 ps                    +38.8 ps
+``flush_ready`` at SS, flat      -4.9 ps                     +5.4 ps
+top hold at FF                   +5.5 ps                     +5.5 ps
+SLVT cells in the top            85                          117
+=============================== ========================== ==========================
+
+So both levels of the repaired RTL pass sign-off and every project check on one layout. The build
+continued release-build-05's folder, so it is not the single clean ``make signoff`` that the sign-off
+criterion asks for, and the closing ECO and the threshold pass have run on that layout only. The
+banks' lead at FF (group 3 under 60 ps, lead-probe-07) was not measured again; neither stage touches
+the banks' clocks.
 
 Release 1.0
 -----------

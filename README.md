@@ -9,50 +9,46 @@ hardened once and placed eight times in the top, `oitc_top`, between the
 sixteen 256x256 SRAM banks that hold the records. Eight fragments are
 accepted a cycle.
 
-![routed top level](doc/images/oitc_top_west_final13.png)
+![routed top level](doc/images/oitc_top_west_build09.png)
 
-The west end of the final top (top-final-13, after its ECO): the control
-region, then group 0 and group 1, each a bank (blue-grey), the tile with its
-own placed cells (orange) and a second bank, with the top's cells in green,
-its M6 wires in blue and its M7 wires in magenta. Each group's chain bus
-crosses its tile in the three reserved M6 bands. The picture is drawn by
-`scripts/layout_image.py` from the top's final database and the tile's;
-`doc/images/oitc_top_group2_final11.png` is group 2 of top-final-11,
-`doc/images/oitc_top_group2_final10.png` group 2 of the database before, where
-one chain bus net (`chain_east[209]`) leaves the bands in M7 steps, and
-`doc/images/oitc_top_west_route06.png` the routed top before its ECO
-(top-route-06).
+The west end of the final top of release-build-09: the control region, then
+group 0 and group 1, each a bank (blue-grey), the tile with its own placed
+cells (orange) and a second bank, with the top's cells in green, its M6 wires
+in blue and its M7 wires in magenta. Each group's chain bus crosses its tile
+in the three reserved M6 bands. The picture is drawn by
+`scripts/layout_image.py` from the top's final database and the tile's.
+Pictures of earlier layouts stay in `doc/images/`: `oitc_top_west_final13.png`
+(release 1.0's working build), `oitc_top_west_route06.png` (its route before
+the ECO), `oitc_top_group2_final10.png` and `oitc_top_group2_final11.png`
+(one chain bus net in M7 steps off the bands, and after its fix), and
+`oitc_top_west_build06.png` and `oitc_top_group6_build06.png` (the closing
+ECO's first layout, with group 6's `chain_east[100]` in a reserved band).
 
 The RTL was repaired at commit `acc1617`: `ahb_hreadyout` is high while
 `hresetn` is asserted, and a tile built with `LAYERS = 3` writes layer 3 of
-its records as an empty layer. The repaired RTL's layout is not yet signed
-off. Its one clean `make signoff`, release-build-05 (commit `1c79c7e`, empty
-build folder, 4 h 20 min), gave `SIGNOFF PASS oitc_tile` and failed the top
-on hold at five register inputs (-4.4 ps at FF) and one router marker, with
-flat timing 20.5 ps short of setup. The top's flow now ends with a closing
-ECO after the ECO's route (`make top-close`, `flow/oitc_top/close_fix.tcl`),
-which repairs those misses on the routed extraction and routes only what it
-changed. Its last build, release-build-07, is `make signoff` of commit
-`e98453b` in a copy of release-build-05's build folder, where make kept every
-stage up to the ECO's route by its stamps and ran the closing ECO, final and
-GDS (`runs/release.rst`). It gives `SIGNOFF PASS oitc_tile` (tile-signoff-12)
-and `SIGNOFF PASS oitc_top` (top-signoff-14: setup +28.5 ps at SS, hold +5.5
+its records as an empty layer. The repaired RTL's layout is release-build-09,
+`make signoff` of commit `36a7307` in a copy of the build folder of
+release-build-05 (the clean build of commit `1c79c7e`), where make kept every
+stage up to the ECO's route by its stamps and ran the top's closing ECO
+(`make top-close`), its threshold pass (`make top-close-vt`), final and GDS
+(`runs/release.rst`). It gives `SIGNOFF PASS oitc_tile` (tile-signoff-14)
+and `SIGNOFF PASS oitc_top` (top-signoff-16: setup +33.7 ps at SS, hold +5.5
 ps at FF, no routing violation, DRC, LVS, IR drop 1.35%, gate-level
-simulation, record). Of the project's own checks, flat timing fails at SS by
-4.9 ps on `flush_ready`'s paths (own-flat-release-05; +4.3 ps of setup and
-+7.0 ps of hold into the tiles), and scan shift of both levels, the reset
-simulation, the reserved M6 check and the IR report pass. So the design is
-not signed off: flat timing misses, and the build is not the single clean
-`make signoff` that the criterion asks for. The banks lead their tile's
-registers by 57.5 to 70.8 ps at FF, under the specification's 60 ps only in
-group 3 (lead-probe-07, on release-build-05; the closing ECO does not touch
-the banks' clocks). No release holds the repaired RTL. The west end of the
-final top of release-build-06, the closing ECO's first layout, is
-`doc/images/oitc_top_west_build06.png`, and its group 6, whose chain bus net
-`chain_east[100]` now crosses the tile in a reserved band,
-`doc/images/oitc_top_group6_build06.png`. The rest of
-this section and the table below are of the layouts of the RTL before the
-repair.
+simulation, record), and every project check passes on it: flat timing in
+every mode at SS and FF (setup +4.3 ps, hold +5.5 ps; own-flat-release-06),
+scan shift of both levels, the reset simulation, the reserved M6 check and the
+IR report (7.43 mV of margin). The closing ECO repairs hold, the fragment
+valid chains and the ECO route's markers on the routed extraction and routes
+only what it changed. The threshold pass then gives every register that an
+input port reaches the setup that flat timing needs, by threshold swaps alone
+on the routed database, so no wire changes after its figures are read. The
+design is still not signed off by the criterion: release-build-09 continues
+release-build-05's folder, and release-build-05, the one clean `make signoff`
+of the repaired RTL, failed the top. The banks lead their tile's registers by
+57.5 to 70.8 ps at FF, under the specification's 60 ps only in group 3
+(lead-probe-07, on release-build-05; neither closing stage touches the banks'
+clocks). No release holds the repaired RTL. The rest of this section and the
+table below are of the layouts of the RTL before the repair.
 
 This is release 1.0, tagged `v1.0`. Its build was one `make signoff` in a
 clean clone with an empty build folder, begun on commit `4d783a5` and, after
@@ -184,9 +180,14 @@ Closed:
 - the repaired top's sign-off misses of release-build-05 (hold at five
   register inputs, the M6 marker at group 6's tile edge): the closing ECO
   buffers each register input under 5 ps of hold at FF and routes the
-  marker's net in a reserved band: the top's sign-off passes in
-  release-build-07 (top-signoff-14), as slack and routing did on their
-  figures in release-build-06 (top-signoff-13);
+  marker's net in a reserved band, and the top's sign-off passes
+  (top-signoff-14 in release-build-07, top-signoff-16 in release-build-09);
+- the repaired RTL's flat timing: release-build-07 missed by 4.9 ps on
+  `flush_ready`'s paths, which the closing ECO had repaired by resizing cells
+  whose wires then changed (18 ps lost after their route). The threshold pass
+  reads those paths on the routed extraction and swaps thresholds only, and
+  flat timing passes in every mode in release-build-09 (own-flat-release-06,
+  +5.4 ps on `flush_ready`'s paths, +4.3 ps into the tiles);
 - flat timing across the hierarchy in every mode at SS and FF
   (own-flat-routed-07): the fragment valid ports' buffer chains are SLVT,
   whose SS to FF ratio fits the window between hold at FF and setup at SS
@@ -231,21 +232,17 @@ Closed:
   (handoff-release-01). The build was resumed across two commits (see Open).
 
 Open:
-- the repaired RTL's flat timing: in release-build-07 it fails at SS by 4.9
-  ps on `flush_ready`'s paths, which sign-off reads at +28.5 ps. Flat timing
-  takes the port budgets from a mean clock arrival 30.4 ps later at SS than
-  sign-off's, since it counts the tiles' registers (flatcal-probe-01), and
-  the closing ECO's setup repair read those registers 18 ps better before
-  their nets were routed again than sign-off did after. The banks' lead is
-  under the specification's 60 ps at FF in group 3 (no plan of the ECO
-  reaches it there);
+- the banks' lead at FF of the repaired RTL's layout: under the
+  specification's 60 ps in group 3 (57.5 and 59.8 ps, lead-probe-07 on
+  release-build-05); no plan of the ECO reaches it there, and it was not
+  measured again on release-build-09;
 - the sign-off criterion: release-build-05 is the single `make signoff`
   from a clean checkout of one commit that it asks for, and does not meet it
-  (above); release-build-06 and -07 continued release-build-05's build
-  folder with later commits, as did release-build-03 and -04 and the release 1.0 build
-  (begun on commit `4d783a5`, resumed on commit `d57b6e0`), so none of them
-  is that run (`runs/release.rst`). The closing ECO has not yet run on a
-  layout other than release-build-05's;
+  (above); release-build-06 to -09 continued release-build-05's build folder
+  with later commits, as did release-build-03 and -04 and the release 1.0
+  build (begun on commit `4d783a5`, resumed on commit `d57b6e0`), so none of
+  them is that run (`runs/release.rst`). The closing ECO and its threshold
+  pass have run on release-build-05's layout only;
 - the ECO's repairs time the nets that they change without wire parasitics
   (EST-0027), which is why each class above was judged again after routing.
   Reading the extraction over a placement estimate keeps every kept net's
@@ -261,8 +258,8 @@ Open:
   route again differed from release-build-04's at the same inputs, while the
   tile repeated exactly; the cause was not found.
 
-`signoff/pending` lists each check that the last build fails, with its
-figure: the project's flat timing.
+`signoff/pending` is empty: release-build-09 fails no check of sign-off and
+none of the project's own.
 
 ## Use
 
@@ -276,7 +273,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 |---|---|
 | `make ci` | the test command: lock, model tests, the bench with coverage and mutants, the four-state reset simulation, the tile at `LAYERS = 3` in a bench of its own, the tile's flow through the scan stitch with its checks and scan shift, the top's synthesis and the early sign-off of both levels |
 | `make tile-views` | the tile's flow to its routed views, one target a stage (`tile-synth`, `tile-floorplan`, ... `tile-cts`, `tile-straps`, ... `tile-eco`, `tile-final`, `tile-gds`) |
-| `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-eco-func`, `top-eco-shift`, `top-eco`, `top-close`, `top-final`); the top's ECO repairs in sign-off's functional and shift modes and then routes again only the nets that the repair changed and their neighbours, keeping every other net's wires and guide (`ROUTE_ECO_ALL = 1` routes every signal net again); the closing ECO (`top-close`) then repairs the last hold misses, the margins that flat timing needs and the ECO route's markers on the routed extraction, and routes only what it changed |
+| `make top-gds` | the top's flow to its GDS on the tile's routed views, one target a stage (`top-synth` ... `top-route`, `top-eco-func`, `top-eco-shift`, `top-eco`, `top-close`, `top-close-vt`, `top-final`); the top's ECO repairs in sign-off's functional and shift modes and then routes again only the nets that the repair changed and their neighbours, keeping every other net's wires and guide (`ROUTE_ECO_ALL = 1` routes every signal net again); the closing ECO (`top-close`) then repairs the last hold misses, the margins that flat timing needs and the ECO route's markers on the routed extraction, and routes only what it changed; its threshold pass (`top-close-vt`) gives the registers behind the input ports the setup that flat timing needs by threshold swaps on the routed database |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC a mode, tile pin order) |
 | `make tile-ir-map` | the tile's own drop maps at the virus power (`TILE_IR_DB`, `TILE_IR_NAME`) |
 | `make bench`, `make function` | the testbench on the RTL, and with coverage and mutants, through sign-off |
