@@ -335,8 +335,8 @@ SLVT cells in the top            85                          117
 So both levels of the repaired RTL pass sign-off and every project check on one layout. The build
 continued release-build-05's folder, so it is not the single clean ``make signoff`` that the sign-off
 criterion asks for, and the closing ECO and the threshold pass have run on that layout only. The
-banks' lead at FF (group 3 under 60 ps, lead-probe-07) was not measured again; neither stage touches
-the banks' clocks.
+banks lead their tile's registers by 57.7 to 70.9 ps at FF, group 3's second bank under 60 ps, within
+0.2 ps of release-build-05 (lead-probe-08); neither stage touches the banks' clocks.
 
 Release 1.0
 -----------

@@ -45,9 +45,9 @@ on the routed database, so no wire changes after its figures are read. The
 design is still not signed off by the criterion: release-build-09 continues
 release-build-05's folder, and release-build-05, the one clean `make signoff`
 of the repaired RTL, failed the top. The banks lead their tile's registers by
-57.5 to 70.8 ps at FF, under the specification's 60 ps only in group 3
-(lead-probe-07, on release-build-05; neither closing stage touches the banks'
-clocks). No release holds the repaired RTL. The rest of this section and the
+57.7 to 70.9 ps at FF, under the specification's 60 ps only at group 3's
+second bank (lead-probe-08, on release-build-09). No release holds the
+repaired RTL. The rest of this section and the
 table below are of the layouts of the RTL before the repair.
 
 This is release 1.0, tagged `v1.0`. Its build was one `make signoff` in a
@@ -232,10 +232,11 @@ Closed:
   (handoff-release-01). The build was resumed across two commits (see Open).
 
 Open:
-- the banks' lead at FF of the repaired RTL's layout: under the
-  specification's 60 ps in group 3 (57.5 and 59.8 ps, lead-probe-07 on
-  release-build-05); no plan of the ECO reaches it there, and it was not
-  measured again on release-build-09;
+- the banks' lead at FF of the repaired RTL's layout: 57.7 ps at group 3's
+  second bank, under the specification's 60 ps (lead-probe-08 on
+  release-build-09, as on release-build-05); no plan of the ECO reaches it
+  there, and neither closing stage touches the banks' clocks. Sign-off's hold
+  at the bank inputs passes;
 - the sign-off criterion: release-build-05 is the single `make signoff`
   from a clean checkout of one commit that it asks for, and does not meet it
   (above); release-build-06 to -09 continued release-build-05's build folder
