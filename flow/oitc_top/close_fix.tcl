@@ -77,13 +77,16 @@ proc remove_buffer {name} {
   return [list [$input getName] $loads]
 }
 
+# insert_buffer appends a number to the buffer's name, so the new buffer is found as its loads' driver
 set added 0
 proc add_buffer {master net loads x y} {
   incr ::added
   set name close_buffer_$::added
   insert_buffer -buffer_cell $master -net [get_full_name [get_nets $net]] -load_pins [get_pins $loads] \
     -location [list $x $y] -buffer_name $name -net_name ${name}_out
-  return $name
+  set load [lindex [get_pins $loads] 0]
+  set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+  return [get_full_name [get_cells -of_objects $driver]]
 }
 
 proc lower_left {cell} {
