@@ -59,7 +59,8 @@ proc from_port {pin} {
   return 0
 }
 
-# a buffer's loads move to its input net, and the buffer and its output net go
+# A buffer's loads move to its input net, and the buffer and its output net go. The loads are
+# returned by the timer's names, which have no escapes before brackets.
 proc remove_buffer {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -68,7 +69,7 @@ proc remove_buffer {name} {
   set loads {}
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] eq $inst} continue
-    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend loads "[string map [list {\[} {[} {\]} {]}] [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
     $iterm disconnect
     $iterm connect $input
   }
