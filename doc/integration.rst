@@ -111,7 +111,8 @@ added), which gives ``SIGNOFF PASS oitc_tile`` (tile-signoff-14) and ``SIGNOFF
 PASS oitc_top`` (top-signoff-16: setup +33.7 ps at SS, hold +5.5 ps at FF),
 and flat timing passes in every mode at SS and FF (setup +4.3 ps, hold +5.5
 ps, own-flat-release-06). The build is not a clean one, no release holds it,
-and ``make handoff`` was not run on it. The banks lead by 57.7 to 70.9 ps at
+and ``make handoff`` was not run on it. A clean build of the same flow,
+release-build-10, gave another layout, on which the closing ECO did not fit. The banks lead by 57.7 to 70.9 ps at
 FF, under 60 ps at group 3's second bank (lead-probe-08, release-build-09).
 The run record Releases says what ran.
 

@@ -13,7 +13,8 @@ the sign-off criterion asks for. It gives ``SIGNOFF PASS oitc_tile`` and ``SIGNO
 at five register inputs at FF and one router marker), so the criterion is not met. Release-build-06
 to -09 continue its build folder with the top's closing ECO and, from release-build-08, its threshold
 pass. Release-build-09 gives ``SIGNOFF PASS`` at both levels, and every project check passes on it,
-flat timing included; it is not a clean build. The builds before release-build-05, release-build-03
+flat timing included; it is not a clean build. Release-build-10, a clean build of the same flow,
+came out as another layout, on which the closing ECO stopped and then did not fit. The builds before release-build-05, release-build-03
 and -04, were one ``make signoff`` resumed across two commits in one folder.
 
 release-build-03
@@ -337,6 +338,44 @@ continued release-build-05's folder, so it is not the single clean ``make signof
 criterion asks for, and the closing ECO and the threshold pass have run on that layout only. The
 banks lead their tile's registers by 57.7 to 70.9 ps at FF, group 3's second bank under 60 ps, within
 0.2 ps of release-build-05 (lead-probe-08); neither stage touches the banks' clocks.
+
+release-build-10
+~~~~~~~~~~~~~~~~
+
+A clean build of the current flow: a fresh clone with an empty build folder, ``make top-eco`` on
+commit ``658a423`` from 11:23 UTC, then ``make signoff`` on commit ``90c4f07`` in the same folder from
+14:59, once every stamp had been checked unchanged (the commits between them add the threshold pass
+and records only).
+
+- The tile came out different from release-build-05's at the same inputs and eight threads: equal up
+  to its straps, then a different global route and repair (worst setup +1.4 ps in the stage's report
+  against +14.1 ps). ``SIGNOFF PASS oitc_tile`` (tile-signoff-15): setup +4.2 ps, hold +7.5 ps,
+  19,369 cells, against +8.0 ps, +8.1 ps and 19,371 cells in tile-signoff-10.
+- The top's route left 7 markers and the ECO's route (845 hold buffers in its functional session)
+  none. The closing ECO then stopped on two faults of
+  its own, which release-build-05's layout had not reached. ``insert_buffer`` appends a number to the
+  buffer name that it is given, so the hold step could not take a buffer out again (``invalid
+  command name "NULL"``; fixed in commit ``626cb9d``). A removed buffer's loads were listed by the
+  database's escaped names, which ``get_pins`` does not find, so a margin hold buffer that had to be
+  put back was not (``RSZ-3015``; fixed in commit ``96de07f``).
+- With both fixes (commit ``96de07f``) the closing ECO ran through: 7 margin hold buffers out and 2 put
+  back, 22 registers repaired, 7 hold buffers, the worst hold at FF from -23.3 to +0.1 ps in its
+  session. Its valid chain plans fall short of flat timing's window in groups 0 to 3 by its own
+  estimate (-2.0, -5.0, -12.2 and -5.4 ps). Those tiles' ``frag_valid`` pins read -3.5 to +4.2 ps of
+  hold at FF before the plans, where the window needs about 13 ps and release-build-05's layout read
+  17.7 to 30.1 ps; the new tile's views are the likeliest cause, not traced.
+- The closing ECO's route of 61 nets ended with no marker after four passes (15:26 to 16:05). The
+  threshold pass made 6 swaps, and final gave the database whose own report, on the flow's
+  constraints and the tile's views, reads hold -12.1 ps at FF at group 2's ``frag_valid`` and -6.2 ps
+  at ``flush_data[237]``. Sign-off was not run on it. Flat timing of the flow's final netlist and
+  extraction (without via resistance) against sign-off's tile, in the functional mode, fails at SS by
+  4.4 ps (``frag2_valid`` into group 2's tile) and passes hold at FF with +3.2 ps (r14-flat-probe-01).
+  The session ended before the rest of ``make signoff`` could run, so release-build-10 has no verdict
+  of the top.
+
+So the closing ECO, tuned on release-build-05's layout, does not yet fit another layout of the same
+inputs, and the flow does not repeat its tile. The clean run that the sign-off criterion asks for
+needs a chain plan that finds each layout's own window, and a start early enough in a session.
 
 Release 1.0
 -----------

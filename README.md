@@ -43,8 +43,9 @@ only what it changed. The threshold pass then gives every register that an
 input port reaches the setup that flat timing needs, by threshold swaps alone
 on the routed database, so no wire changes after its figures are read. The
 design is still not signed off by the criterion: release-build-09 continues
-release-build-05's folder, and release-build-05, the one clean `make signoff`
-of the repaired RTL, failed the top. The banks lead their tile's registers by
+release-build-05's folder, and neither clean build of the repaired RTL
+passed (release-build-05 failed the top's sign-off, and release-build-10
+stopped in the closing ECO; see Open). The banks lead their tile's registers by
 57.7 to 70.9 ps at FF, under the specification's 60 ps only at group 3's
 second bank (lead-probe-08, on release-build-09). No release holds the
 repaired RTL. The rest of this section and the
@@ -242,8 +243,17 @@ Open:
   (above); release-build-06 to -09 continued release-build-05's build folder
   with later commits, as did release-build-03 and -04 and the release 1.0
   build (begun on commit `4d783a5`, resumed on commit `d57b6e0`), so none of
-  them is that run (`runs/release.rst`). The closing ECO and its threshold
-  pass have run on release-build-05's layout only;
+  them is that run (`runs/release.rst`). A clean build of the current flow,
+  release-build-10, gave `SIGNOFF PASS oitc_tile` on a tile that came out
+  different from release-build-05's, and its top stopped in the closing ECO
+  on two faults of that script (fixed in commits `626cb9d` and `96de07f`).
+  With them fixed, the closing ECO's valid chain plans fall short of flat
+  timing's window in groups 0 to 3 on that layout by up to 12.2 ps (its own
+  estimate, top-close-07). After its route, threshold pass and final, the
+  flow's report reads hold -12.1 ps at group 2's `frag_valid` and flat timing
+  on the flow's extraction misses setup there by 4.4 ps (top-final-20,
+  r14-flat-probe-01); the top's sign-off was not run. So the closing ECO fits
+  release-build-05's layout and not yet another;
 - the ECO's repairs time the nets that they change without wire parasitics
   (EST-0027), which is why each class above was judged again after routing.
   Reading the extraction over a placement estimate keeps every kept net's
@@ -256,8 +266,9 @@ Open:
   thread count the release build's placement came out 0.2 um of wire from
   the working build's, so a rebuild of the top gives a sibling of the
   released layout, not a copy (`runs/release.rst`); release-build-05's top
-  route again differed from release-build-04's at the same inputs, while the
-  tile repeated exactly; the cause was not found.
+  route again differed from release-build-04's at the same inputs, and
+  release-build-10's tile from release-build-05's from its global route stage
+  on (tile-signoff-15); the cause was not found.
 
 `signoff/pending` is empty: release-build-09 fails no check of sign-off and
 none of the project's own.
