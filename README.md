@@ -27,11 +27,11 @@ ECO's first layout, with group 6's `chain_east[100]` in a reserved band).
 The RTL was repaired at commit `acc1617`: `ahb_hreadyout` is high while
 `hresetn` is asserted, and a tile built with `LAYERS = 3` writes layer 3 of
 its records as an empty layer. The repaired RTL's layout is release-build-09,
-`make signoff` of commit `36a7307` in a copy of the build folder of
-release-build-05 (the clean build of commit `1c79c7e`), where make kept every
-stage up to the ECO's route by its stamps and ran the top's closing ECO
-(`make top-close`), its threshold pass (`make top-close-vt`), final and GDS
-(`runs/release.rst`). It gives `SIGNOFF PASS oitc_tile` (tile-signoff-14)
+`make signoff` of commit `36a7307` in a copy of release-build-07's build
+folder, which is release-build-05's (the clean build of commit `1c79c7e`)
+continued with the top's closing ECO (`make top-close`). Make kept every
+stage up to the closing ECO's route by its stamps and ran the threshold pass
+(`make top-close-vt`), final and GDS (`runs/release.rst`). It gives `SIGNOFF PASS oitc_tile` (tile-signoff-14)
 and `SIGNOFF PASS oitc_top` (top-signoff-16: setup +33.7 ps at SS, hold +5.5
 ps at FF, no routing violation, DRC, LVS, IR drop 1.35%, gate-level
 simulation, record), and every project check passes on it: flat timing in
@@ -253,7 +253,9 @@ Open:
   flow's report reads hold -12.1 ps at group 2's `frag_valid` and flat timing
   on the flow's extraction misses setup there by 4.4 ps (top-final-20,
   r14-flat-probe-01); the top's sign-off was not run. So the closing ECO fits
-  release-build-05's layout and not yet another;
+  release-build-05's layout and not yet another. Its two fixes came after
+  release-build-09 and change only how it names and finds the buffers that
+  it adds and puts back; it was not run again on release-build-05's layout;
 - the ECO's repairs time the nets that they change without wire parasitics
   (EST-0027), which is why each class above was judged again after routing.
   Reading the extraction over a placement estimate keeps every kept net's
