@@ -351,9 +351,10 @@ and records only).
   to its straps, then a different global route and repair (worst setup +1.4 ps in the stage's report
   against +14.1 ps). ``SIGNOFF PASS oitc_tile`` (tile-signoff-15): setup +4.2 ps, hold +7.5 ps,
   19,369 cells, against +8.0 ps, +8.1 ps and 19,371 cells in tile-signoff-10.
+- The tile's scan shift, the reset simulation and the reserved M6 check passed.
 - The top's route left 7 markers and the ECO's route (845 hold buffers in its functional session)
-  none. The closing ECO then stopped on two faults of
-  its own, which release-build-05's layout had not reached. ``insert_buffer`` appends a number to the
+  none. The closing ECO then stopped on two faults of its own, which release-build-05's layout had
+  not reached. ``insert_buffer`` appends a number to the
   buffer name that it is given, so the hold step could not take a buffer out again (``invalid
   command name "NULL"``; fixed in commit ``626cb9d``). A removed buffer's loads were listed by the
   database's escaped names, which ``get_pins`` does not find, so a margin hold buffer that had to be
@@ -370,8 +371,9 @@ and records only).
   at ``flush_data[237]``. Sign-off was not run on it. Flat timing of the flow's final netlist and
   extraction (without via resistance) against sign-off's tile, in the functional mode, fails at SS by
   4.4 ps (``frag2_valid`` into group 2's tile) and passes hold at FF with +3.2 ps (r14-flat-probe-01).
-  The session ended before the rest of ``make signoff`` could run, so release-build-10 has no verdict
-  of the top.
+  The rest of ``make signoff`` (the top's GDS, sign-off, scan shift and flat timing on sign-off's
+  parasitics) was not run, for lack of time in the session, so release-build-10 has no verdict of the
+  top.
 
 So the closing ECO, tuned on release-build-05's layout, does not yet fit another layout of the same
 inputs, and the flow does not repeat its tile. The clean run that the sign-off criterion asks for
